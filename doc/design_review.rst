@@ -1,0 +1,133 @@
+Herse-MTC design review
+=======================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. The findings below were fixed in
+the plan, and each is covered by a bench run, a script or a layout run. A second
+reading of the plan added S1 to S3. A bench run is named by its plusarg
+(``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The kit's model of ``fakeram_256x128`` ORs a write into the old word.
+       A second fill of one set and way stores the OR of old and new data, fails
+       its check, and every later hit on it becomes a miss.
+     - Overwriting models of both SRAMs, used in every simulation. Read data is
+       used only in the cycle after an enabled edge.
+     - ``test=refill``; the four-state reset run
+   * - R2
+     - serious
+     - An invalidate clears the valid bits while a miss for K is in flight, and
+       the late fill writes K back with data from before the invalidate.
+     - The invalidate holds ``req_ready`` low, waits until every slice is empty,
+       clears the valid bits, then acknowledges.
+     - ``test=invalidate``
+   * - R3
+     - serious
+     - With four slices, one bid per slice a cycle makes the return side a 4 x 4
+       switch that saturates below the 2.5 lookups a cycle required.
+     - A matching over per-slice, per-port pending counts; the slice sends its
+       oldest return for the granted port.
+     - performance model at 4 and 8 slices; ``test=workload``; the four-slice
+       throughput script
+   * - R4
+     - serious
+     - A one-cycle path from pair 3 to the head (750 um) misses the slow corner.
+     - The mid station registers lanes, grants, fills and misses between pairs 1
+       and 2, so no one-cycle spine path exceeds about 400 um, at a hit latency of
+       10 cycles.
+     - placed and routed timing of the top at SS, lane, grant and fill paths in
+       a run record
+   * - R5
+     - serious
+     - The 4,700 spine wires need M3 as well, and a 750 um M3 wire is too slow.
+     - Segments of at most 400 um, and a 130 um spine.
+     - global-route congestion map and overflow of the top, in a run record
+   * - R6
+     - moderate
+     - If a fill waits for a free slot, a saturated slice never drains its miss
+       table, fill credits run out and the block deadlocks.
+     - A waiting fill takes the next slot ahead of replays and the input queue.
+     - the pipeline model's deadlock check; ``test=workload`` with a watchdog;
+       the four-slice throughput script
+   * - R7
+     - moderate
+     - One tag in two valid ways of a set makes an OR-encoded hit read a third
+       way, which fails its check and replays for ever.
+     - A fill whose tag is valid in the set overwrites that way; a fill with no
+       entry is dropped.
+     - assertion of at most one hit way in the slice; aliasing keys in
+       ``test=collide``; core reset with a miss outstanding in ``test=reset_core``
+   * - R8
+     - moderate
+     - A request held high until its registered grant arrives is granted two or
+       three times.
+     - One-cycle request pulses and pending counts at the arbiter.
+     - ``test=latency``: one miss transfer for an isolated miss, one return for
+       an isolated hit, no unknown ray tag in any run
+   * - R9
+     - moderate
+     - Counters on ``clk_csr`` miss most one-cycle ``clk_core`` pulses, and
+       control bits enter ``clk_core`` with no synchronizer.
+     - Registers on ``clk_core``; only the request and acknowledge cross, through
+       two-flop synchronizers.
+     - counters read back after ``test=workload``; the crossings check of
+       ``signoff``
+   * - R10
+     - moderate
+     - A built-in SRAM clock offset plus the flop spread exceeds the 60 ps skew
+       limit inside a slice.
+     - SRAM clock pins on the register tree, at most 15 ps early; hold at their
+       inputs met with buffers.
+     - the project's skew script with SRAM pins included; its hold-buffer area
+       script
+   * - R11
+     - moderate
+     - The slice's M6 supply straps and the top's M8 straps both run
+       horizontally, so most slices get no vias to M8.
+     - Sparse vertical M7 straps over the slices join M8 to every M6 strap.
+     - ``signoff`` grid and ir checks at the top; per-instance IR figures
+   * - R12
+     - minor
+     - The top's lane gates, registers and repeaters come to about 52,000 placed
+       cells, not 35,000.
+     - 35,000 synthesized and about 55,000 placed cells at the top; the slice
+       count is chosen on placed-cell estimates.
+     - cell counts at synthesis and placement in the runs table
+   * - S1
+     - serious
+     - A fill that the decoder held through a core reset enters after a later
+       invalidate. Written as valid, it puts old vertices in the cache; if the
+       key was looked up again first, it completes the new entry with old data.
+     - The decoder must discard its misses and held fills during a core reset
+       (interface specification). A fill with no miss-table entry is dropped, not
+       written.
+     - ``test=invalidate`` (stale fill after an invalidate);
+       ``test=reset_core``
+   * - S2
+     - serious
+     - A register port reset during an invalidate drops the request; a read
+       started just after the reset takes the invalidate's late acknowledge and
+       returns wrong data.
+     - The core side finishes an operation whose request fell without
+       acknowledging it, and takes the next request as new. The register side
+       raises a request only while the synchronized acknowledge is low.
+     - ``test=reset_csr``
+   * - S3
+     - moderate
+     - Fed along the whole length of its M6 straps, the slice's own IR analysis
+       misses the drop along M6 between two M7 straps, so a slice and top that
+       each pass can together exceed 3%.
+     - The M7 straps stand at fixed positions in slice coordinates, and the
+       slice's analysis is fed only at those crossings.
+     - the slice's ``ir`` check fed at the crossings; the project's IR sum
+       script

@@ -1,0 +1,391 @@
+Herse-MTC specification
+=======================
+
+Herse-MTC is the micromesh tessellation cache of one ray-tracing core. It keeps
+decoded displaced-micromesh subtriangle blocks, so that rays revisiting a patch
+skip the micromesh decoder. A block holds 15 vertices of three FP16
+coordinates (720 bits), which the cache stores with its key and parity in a
+768-bit line. The block is built in ASAP7 at 1.50 GHz as eight identical slice
+partitions (``mtc_slice``) in four mirrored pairs on either side of a vertical
+spine, which is the top level's own logic (``mtc_top``). Each slice holds 256
+lines, so the block holds 2,048.
+
+The ports, registers, reset behaviour and the outcome of colliding requests are
+given in the interface specification (Herse-MTC interface). This document gives
+the structure, the pipeline, the floorplan, clocking, power and scan, and
+derives the main sizes and margins.
+
+Function
+--------
+
+Four traversal ports send a 36-bit key and a 16-bit ray tag. The key is mixed by
+the invertible function ``H`` of the interface specification. With eight
+slices the mixed key ``h`` selects the slice with ``h[2:0]`` and the set with
+``h[8:3]``, and the remaining 27 bits are the tag. With four slices the slice is
+``h[1:0]`` and ``h[2]`` is not stored, so two keys can share a tag. The line
+holds the whole mixed key, which is compared on every hit and resolves that
+case.
+
+Each slice is 4-way set associative with 64 sets. A tag word is the 27-bit tag
+and one even-parity bit. A data line is 720 bits of vertex data, the 36-bit
+mixed key and 12 even-parity bits, one for each 64 bits. Valid bits (256 a
+slice) and pseudo-LRU state (3 bits for each of 64 sets) are flops.
+
+A lookup that misses allocates one of the slice's 12 miss-table entries, which
+holds the key and up to four waiting rays (ray tag and port), and sends one
+miss to the decoder. Further lookups of the key merge into the entry. A fifth
+ray on one key, or a new key while the table is full, is replayed through the
+slice pipeline. The decoder answers every miss once, in any order. The fill is
+written to the way of its set whose valid tag equals its own, or else to the
+pseudo-LRU victim (an invalid way first), and is then forwarded to each waiting
+ray, one return a cycle. A fill that finds no entry is dropped. A set
+therefore never holds one tag in two valid ways, and the compare stage can rely
+on at most one hit.
+
+A lookup whose line fails its parity or key check is treated as a miss. The
+line is invalidated and the lookup is replayed, so it misses and allocates
+normally. A fill waiting in a slice takes the next pipeline slot ahead of
+replays and of the input queue, and so does each further ray that a fill
+forwards to. Fills are bounded by the 12 outstanding misses of a slice, so this
+holds lookups back only briefly and lets every miss-table entry drain.
+
+An invalidate first holds every ``req_ready`` low and waits until every slice is
+empty, so that fills in flight are written and forwarded and returns have left.
+It then clears the valid bits in one cycle, and only then acknowledges the
+register write.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - level
+     - unit
+     - function
+   * - top
+     - request ports (4)
+     - two-entry input buffer, key mix, slice select
+   * - top
+     - request crossbar
+     - per-slice input-queue credits, four request lanes broadcast down the spine through the mid station, per-slice valid lines
+   * - top
+     - return arbiter
+     - at the mid station, a matching of slices to return ports with at most one grant per slice and one per port a cycle, from per-slice, per-port pending counts
+   * - top
+     - return lanes
+     - four 738-bit AND-OR lanes, one per return port, registered at the mid station (pairs 2 and 3) and at the head (all pairs)
+   * - top
+     - fill broadcast
+     - fill input register, slice decode, per-slice fill credits, broadcast from the foot to pairs 2 and 3 and from the mid station to pairs 0 and 1
+   * - top
+     - miss arbiter
+     - at the foot, one slice's miss a cycle from per-slice pending counts, with pairs 0 and 1 registered at the mid station
+   * - top
+     - register port
+     - request/acknowledge handshake on ``clk_csr``; control, status and event counters on ``clk_core``
+   * - top
+     - BVH stations (3)
+     - 513-bit pipeline registers at the foot, the mid station and the head
+   * - top
+     - reset control
+     - one two-flop synchronizer per domain, and a pipelined synchronous reset to the slices
+   * - slice
+     - input queue
+     - takes up to four lookups a cycle, issues one
+   * - slice
+     - tag and compare
+     - four tag SRAMs, valid and pseudo-LRU flops, tag compare, miss-table match, LRU update
+   * - slice
+     - miss table
+     - 12 entries of one key and four rays, miss queue towards the spine
+   * - slice
+     - data
+     - six data SRAMs, parity generation on fill, parity and key check on read
+   * - slice
+     - fill and return
+     - fill buffer, return queue that can send its oldest entry for any granted port, forwarding of fills to waiting rays
+
+Every request from a slice to an arbiter (a return, a miss) is a one-cycle pulse
+for exactly one item, and the arbiter counts pending items per slice, so a
+registered grant never sends an item twice.
+
+Hit pipeline
+------------
+
+The table counts rising edges of ``clk_core`` from the request transfer at
+edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - edge
+     - stage
+   * - 0
+     - request captured in the port's input buffer
+   * - 1
+     - key mixed, slice chosen, credit taken, request lane register at the head
+   * - 2
+     - request lane register at the mid station
+   * - 3
+     - slice input register (the input queue is bypassed when empty)
+   * - 4
+     - tag SRAMs take the set address
+   * - 5
+     - compare result registered (hit way, miss-table action, LRU update); a hit sends its return request pulse
+   * - 6
+     - data SRAMs take the set and way; the mid station's arbiter registers a grant for a slice of pairs 2 and 3 (pairs 0 and 1 are granted one cycle later for the same head slot)
+   * - 7
+     - parity and key check registered in the return queue; the grant registered in the slice
+   * - 8
+     - the granted entry registered in the slice's return output
+   * - 9
+     - pairs 2 and 3 captured in the mid station's return lane register
+   * - 10
+     - return captured in the head's return port register, ``rsp_valid`` high
+
+The hit latency without contention is therefore 10 cycles for every slice,
+against the limit of 12, and well under the decoder's 24 cycles. The compare
+stage sees the lookup and any fill of the cycle before it, so back-to-back
+lookups of one key merge into one miss-table entry and a lookup never misses a
+line whose fill has just been written. Fills pass through the same pipeline as
+lookups, which fixes the order of a fill against reads of its victim way.
+
+The compare stage is the tightest: the registered tag read (218 ps clock to
+output in the typical-only SRAM view, plus the 10% derate that a typical-only
+view carries), a 27-bit compare, the 12-entry miss-table match and the LRU
+update must fit in 666.7 ps less 20 ps of uncertainty and the flop's setup. The
+data check after the data read is the only other stage with an SRAM in it, and
+holds the 65-input parity trees.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 10 50
+
+   * - memory
+     - macro
+     - per slice
+     - total
+     - organization
+   * - tags
+     - ``fakeram7_64x28``
+     - 4
+     - 32
+     - one per way, 64 sets of 28 bits (14.63 x 6.0 um)
+   * - data
+     - ``fakeram_256x128``
+     - 6
+     - 48
+     - 256 lines (set and way), six side by side form the 768-bit line (16.72 x 84.0 um)
+
+Every macro sits behind a wrapper. The kit ships no model for
+``fakeram7_64x28`` and its model for ``fakeram_256x128`` ORs each write into
+the old word, so the project's own overwriting models of both are used in every
+simulation. Read data is valid only in the cycle after an edge with ``ce_in``
+high, so no stage holds SRAM output across a stall, and a stalled read is issued
+again. The SRAM Liberty views are typical only, so every figure that rests on
+them is an estimate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 666.7 ps in ``func``, 10 ns in ``shift``
+     - everything but the register port's handshake
+   * - ``clk_csr``
+     - 10 ns
+     - register port handshake, asynchronous to ``clk_core``
+
+The core clock is half the memory fabric's 3.0 GHz clock at a fixed phase and
+enters the block as ``clk_core``, so no fabric clock enters. Setup uncertainty
+is 20 ps and hold uncertainty 8 ps in both modes. The modes are ``func`` and
+``shift`` (scan shift at 100 MHz on both clocks, ``scan_en`` and ``scan_mode``
+high).
+
+Only the register port's request crosses to ``clk_core`` and its acknowledge
+back, each through a two-flop synchronizer. Address, write data and read data
+are held stable by the handshake and cross without synchronizers. Each
+domain's reset passes one two-flop synchronizer, and every other flop has a
+synchronous reset, because ASAP7 scan flops have no asynchronous reset.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - path
+     - budget
+     - note
+   * - request and return ports (top edge)
+     - 233 ps
+     - traversal units abut
+   * - miss and fill ports (bottom edge)
+     - 267 ps
+     - micromesh decoder
+   * - BVH bus in and out
+     - 333 ps
+     - in at the bottom edge, out at the top edge
+   * - register port
+     - 4 ns on ``clk_csr``
+     - bottom edge
+   * - slice boundary
+     - 100 ps inside the slice
+     - every slice input and output is registered next to its pin, so the spine keeps about 500 ps of a cycle
+   * - one-cycle spine segment
+     - about 400 um
+     - bounded by registers at the head, the mid station and the foot
+
+Every budget counts from the mean clock arrival at the registers. Every input
+is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. The 400 um
+segment fits a cycle at the slow corner on M5 and M7, and on M3 with repeaters
+(about 225 ps with LVT repeaters), so the router may use all three.
+
+Floorplan
+---------
+
+The outline is 392 um wide and 795 um tall, about twice as tall as wide. Its
+width is two slices of 120 um, the spine of 130 um, a 5 um halo between each
+slice and the spine and a 6 um channel at each die edge. Its height is four
+slices of 175 um, three 10 um channels between pairs, the 40 um head strip and
+the 25 um foot strip. The right column is placed R0 and the left column MY, so
+every slice's pins face the spine. Pair 0 is at the top, next to the request and
+return ports, and pair 3 at the bottom, next to the miss and fill ports. Slice
+``2k`` is on the left of pair ``k``.
+
+The spine's width is set by vertical tracks. At the top pair it carries the
+four return lanes (2,952 wires), the fill broadcast (765), the BVH bus (513),
+the request lanes and valid lines (244) and about 250 control wires, about
+4,700 in all. M3, M5 and M7 give about 64 vertical tracks a micron together, and
+at 60% of them usable the lanes need 123 um, so the spine is 130 um wide. The
+head strip is 40 um tall, because each return port's 738 wires fan out to its
+own quarter of the top edge. The top edge carries 3,681 signal pins (requests
+216, returns 2,952, BVH out 513) against about 7,000 pin slots. The foot strip
+is 25 um tall and holds the fill input, the miss arbiter, the register port,
+BVH station 1 and the reset control. The mid station sits in the spine between
+pairs 1 and 2.
+
+Inside a slice the ten SRAMs take 8,778 um2 of its 21,000 um2. At 62%
+utilization that leaves about 4,200 um2 of standard cells. The six data SRAMs
+stand in two tiers of three against the slice's outer edge, and the four tag
+SRAMs sit beside the compare logic near the inner edge. All SRAM pins are on the
+macro's left edge on M4, which faces the spine in the R0 orientation of the
+slice's own layout, and no pin edge faces another macro's back. Slices route on
+M1 to M6 and the top on M1 to M7; M8 and M9 carry only power. The outline is
+resized after synthesis to keep the slice at 62%.
+
+Clock distribution
+------------------
+
+``clk_core`` enters at the bottom centre. A trunk runs up the spine to its
+midpoint and branches as an H-tree to the four pair levels, then left and right
+to the two slice clock pins of each pair, so all eight slice pins are at equal
+depth. The head, foot, mid station and BVH stations take taps of the same trunk
+at the same depth. Inside a slice the SRAM clock pins are on the register tree,
+at most 15 ps early. Mirrored slices take their clock from opposite sides, so
+the trunk gives every slice pin the same slew, and one slice budget must hold
+in every placed instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - budget
+     - target
+     - limit
+   * - port to slice clock pin
+     - 340 ps
+     -
+   * - slice pin to its flops and SRAM pins
+     - 220 ps
+     -
+   * - insertion, port to every flop and SRAM pin
+     - 560 ps
+     - 650 ps
+   * - skew within a slice, SRAM pins included
+     - 45 ps
+     - 60 ps
+   * - skew across the block
+     - 90 ps
+     - 120 ps
+
+Power
+-----
+
+The slice grid uses M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M8 and M9 meshes fed from bump positions on M9, and sparse
+vertical M7 straps over the slices that join M8 to every M6 strap of every
+slice, whatever a pair's position. The M7 straps stand at fixed positions in
+slice coordinates, mirrored with the slice, so each slice is fed at the same
+points of its M6 straps in every placement. The static IR drop limit of 3% per
+rail is shared out as 1.0% inside a slice and 2.0% at the top. Because the
+slice is analyzed alone, its own analysis must be fed at those M6 crossings and
+not along the whole strap, or it misses the drop along M6 between two M7
+straps. The SRAM powers for the analysis are 6 mW for each ``fakeram_256x128``
+and 1.5 mW for each ``fakeram7_64x28``, 42 mW a slice (about 67 mA at 0.63 V);
+both are estimates.
+
+Scan
+----
+
+All flops are scan flops, and every clock gate has its test enable on
+``scan_en``. Chains hold at most 2,000 flops, are stitched by location and
+never end on a synchronizer's first stage. ``clk_csr`` flops have a chain of
+their own. Each slice has eight chains on its inner edge, and the spine has
+eight core chains and one ``clk_csr`` chain, all on the ``scan_`` ports at the
+bottom edge. ``scan_mode`` takes both resets straight from their ports, so that
+they are controllable in test. The shift mode is timed at 100 MHz.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - own cells (estimate)
+     - limit
+   * - ``mtc_slice``
+     - 35,000
+     - 70,000
+   * - ``mtc_top``
+     - 35,000 synthesized, about 55,000 placed
+     - 70,000
+   * - block, eight slices
+     - 315,000
+     -
+   * - block, four slices
+     - 175,000
+     -
+
+The spine's cells are mostly lane AND-OR gates, lane registers and repeaters.
+``NUM_SLICES`` is 8 by default and may be 4. It is set after the first
+synthesis to the value whose placed-cell estimate comes nearest 315,000.
+
+Verification
+------------
+
+The slice's miss and fill rules and its pipeline are model-checked (see Herse-MTC
+models). The reference model of the function and the cycle-level performance
+model are in model/. The top-level testbench is self-checking, is written from
+this specification and the interface specification, and tests each slice where
+it stands in the top. Its sustained workload run measures the throughput and
+gives the activity for power; the four-slice throughput is measured by a
+project script with ``NUM_SLICES`` = 4. ``signoff`` judges both levels. The
+project's own scripts cover the scan shift simulation through every chain, a
+four-state run in which no control output is unknown after reset, flat timing
+across both levels, and the targets that ``signoff`` does not measure.
