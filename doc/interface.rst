@@ -129,7 +129,7 @@ Top-level ports
    * - ``bvh_out_valid``
      - out
      - 1
-     - BVH node towards the traversal units, three cycles after it was taken
+     - BVH node towards the traversal units, through three stations
    * - ``bvh_out_data``
      - out
      - 512
@@ -222,11 +222,14 @@ and is answered by a fill like any other miss.
 BVH pass-through
 ----------------
 
-A node taken on ``bvh_in_*`` leaves on ``bvh_out_*`` exactly three cycles
-later, unchanged, through stations at the foot, the middle and the head of the
-spine. There is no back-pressure, so ``bvh_in_ready`` is high whenever the core
-domain is out of reset. ``bvh_out_valid`` is low during a core reset and for
-the three cycles after it.
+A node passes three stations, at the foot, the middle and the head of the
+spine. The foot's station captures it on its transfer edge, the mid station on
+the next edge and the head's on the one after, and the head's station drives
+``bvh_out_*``. So a node taken on edge 0 is on ``bvh_out_*``, unchanged, after
+edge 2, in the same cycle counting as a return 10 cycles after its request
+edge. There is no back-pressure, so ``bvh_in_ready`` is high whenever the core
+domain is out of reset. ``bvh_out_valid`` is low during a core reset and until
+the first node taken after it arrives.
 
 Register port
 -------------
@@ -323,10 +326,14 @@ the invalidate ends once the decoder has answered its misses.
 Reset of one domain alone
 -------------------------
 
-Each domain has its own reset, taken through a two-flop synchronizer, so a
-reset takes effect two or three edges after the port falls and ends two or
-three edges after it rises. ``scan_mode`` takes both resets straight from their
-ports.
+Each domain has its own reset, taken through a two-flop synchronizer. The core
+reset then passes a register pipeline to the slices and the spine, timed so
+that every register of the core domain enters and leaves reset on one edge:
+the sixth or seventh rising edge of ``clk_core`` after ``rst_core_n`` changes.
+The register port reset takes effect on the second or third rising edge of
+``clk_csr`` after ``rst_csr_n`` changes. In each case the later edge applies
+only when the port changes within a setup time of an edge. ``scan_mode`` takes
+both resets straight from their ports.
 
 .. list-table::
    :header-rows: 1
