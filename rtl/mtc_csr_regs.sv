@@ -1,0 +1,150 @@
+module mtc_csr_regs #(
+  parameter  int NUM_SLICES = 8,
+  parameter  int INC_W      = 4,
+  localparam int COUNTERS   = 9
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              request,
+  output logic                              acknowledge,
+  input  logic                              access_write,
+  input  logic [5:0]                        access_word,
+  input  logic [2:0]                        access_wdata,
+  output logic [31:0]                       read_data,
+  input  logic                              quiet,
+  input  logic                              busy,
+  input  logic                              armed,
+  input  logic [COUNTERS-1:0][INC_W-1:0]    count_inc,
+  output logic                              hold,
+  output logic                              cfg_invalidate,
+  output logic                              cfg_inject
+);
+
+  // quiet must last this long before the invalidate pulse, to cover the status delay
+  // from every slice and station to the foot
+  localparam int SETTLE = 16;
+  localparam int FLUSH = 4;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DRAIN,
+    FLUSHING,
+    ACK
+  } state_t;
+
+  state_t                        state;
+  logic                          request_sync;
+  logic                          abandoned;
+  logic [4:0]                    wait_count;
+  logic                          ctrl_write;
+  logic                          clear;
+  logic [31:0]                   read_value;
+  logic [COUNTERS-1:0][31:0]     counter;
+
+  mtc_sync2 u_request_sync (
+    .clk     (clk),
+    .async_in(request),
+    .sync_out(request_sync)
+  );
+
+  assign ctrl_write = state == IDLE && request_sync && access_write && access_word == 6'd1;
+  assign clear = ctrl_write && access_wdata[2];
+
+  // read values
+  always_comb begin
+    read_value = '0;
+    case (access_word)
+      6'd0: read_value = {24'h4D5443, 8'(NUM_SLICES)};
+      6'd2: read_value = {30'b0, armed, busy};
+      default: begin
+        for (int c = 0; c < COUNTERS; c++) begin
+          if (access_word == 6'(c + 4)) begin
+            read_value = counter[c];
+          end
+        end
+      end
+    endcase
+  end
+
+  // an access whose request falls before it completes is finished without an acknowledge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      acknowledge <= 1'b0;
+      abandoned <= 1'b0;
+      wait_count <= '0;
+      hold <= 1'b0;
+      cfg_invalidate <= 1'b0;
+      cfg_inject <= 1'b0;
+      read_data <= '0;
+    end else begin
+      cfg_invalidate <= 1'b0;
+      cfg_inject <= ctrl_write && access_wdata[1];
+      case (state)
+        IDLE: begin
+          abandoned <= 1'b0;
+          wait_count <= '0;
+          if (request_sync) begin
+            if (!access_write) begin
+              read_data <= read_value;
+            end
+            if (ctrl_write && access_wdata[0]) begin
+              hold <= 1'b1;
+              state <= DRAIN;
+            end else begin
+              acknowledge <= 1'b1;
+              state <= ACK;
+            end
+          end
+        end
+        DRAIN: begin
+          if (!request_sync) begin
+            abandoned <= 1'b1;
+          end
+          if (!quiet) begin
+            wait_count <= '0;
+          end else if (wait_count == 5'(SETTLE - 1)) begin
+            cfg_invalidate <= 1'b1;
+            wait_count <= '0;
+            state <= FLUSHING;
+          end else begin
+            wait_count <= wait_count + 1'b1;
+          end
+        end
+        FLUSHING: begin
+          if (!request_sync) begin
+            abandoned <= 1'b1;
+          end
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 5'(FLUSH - 1)) begin
+            hold <= 1'b0;
+            if (abandoned || !request_sync) begin
+              state <= IDLE;
+            end else begin
+              acknowledge <= 1'b1;
+              state <= ACK;
+            end
+          end
+        end
+        default: begin
+          if (!request_sync) begin
+            acknowledge <= 1'b0;
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // event counters
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      counter <= '0;
+    end else begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        counter[c] <= counter[c] + 32'(count_inc[c]);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+module mtc_miss_arbiter
+  import mtc_pkg::*;
+#(
+  parameter  int NUM_SLICES  = 8,
+  parameter  int QUEUE_DEPTH = 8,
+  localparam int UPPER       = NUM_SLICES / 2,
+  localparam int SEL_W       = $clog2(NUM_SLICES),
+  localparam int COUNT_W     = $clog2(MISS_ENTRIES + 1),
+  localparam int CREDIT_W    = $clog2(QUEUE_DEPTH + 1)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [NUM_SLICES-1:0] miss_req,
+  input  logic                  queue_pop,
+  output logic [NUM_SLICES-1:0] miss_grant
+);
+
+  logic [NUM_SLICES-1:0][COUNT_W-1:0]  count;
+  logic [NUM_SLICES-1:0]               requested;
+  logic [NUM_SLICES-1:0]               pending;
+  logic [NUM_SLICES-1:0]               after_last;
+  logic [NUM_SLICES-1:0]               pick;
+  logic [SEL_W-1:0]                    pick_index;
+  logic [SEL_W-1:0]                    last;
+  logic [CREDIT_W-1:0]                 credit;
+  logic [NUM_SLICES-1:0]               grant;
+  logic [NUM_SLICES-1:UPPER]           grant_wait;
+  logic [NUM_SLICES-1:UPPER]           grant_late;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      pending[s] = count[s] != '0;
+      after_last[s] = pending[s] && SEL_W'(s) > last;
+    end
+  end
+
+  // round robin from the slice after the last one granted
+  always_comb begin
+    pick = '0;
+    pick_index = '0;
+    for (int s = NUM_SLICES - 1; s >= 0; s--) begin
+      if (pending[s]) begin
+        pick = '0;
+        pick[s] = 1'b1;
+        pick_index = SEL_W'(s);
+      end
+    end
+    for (int s = NUM_SLICES - 1; s >= 0; s--) begin
+      if (after_last[s]) begin
+        pick = '0;
+        pick[s] = 1'b1;
+        pick_index = SEL_W'(s);
+      end
+    end
+    if (credit == '0) begin
+      pick = '0;
+    end
+  end
+
+  // credits are the free places of the miss queue, taken at the grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      requested <= '0;
+      last <= '0;
+      credit <= CREDIT_W'(QUEUE_DEPTH);
+      grant <= '0;
+      grant_wait <= '0;
+      grant_late <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        count[s] <= count[s] + COUNT_W'(requested[s]) - COUNT_W'(pick[s]);
+      end
+      requested <= miss_req;
+      if (pick != '0) begin
+        last <= pick_index;
+      end
+      credit <= credit - CREDIT_W'(pick != '0) + CREDIT_W'(queue_pop);
+      grant <= pick;
+      grant_wait <= grant[NUM_SLICES-1:UPPER];
+      grant_late <= grant_wait;
+    end
+  end
+
+  // the lower half waits two cycles, matching the mid station's two registers on the
+  // upper half's grant and miss, so every miss reaches the queue five cycles after its grant
+  assign miss_grant = {grant_late, grant[UPPER-1:0]};
+
+endmodule
