@@ -17,6 +17,13 @@ package mtc_pkg;
   localparam int TOP_CHAINS = 8;
   localparam int BVH_W = 512;
 
+  // queue sizes from the performance model
+  localparam int INPUT_DEPTH = 16;
+  localparam int RETURN_DEPTH = 8;
+  localparam int FILL_DEPTH = 3;
+  localparam int REPLAY_DEPTH = 4;
+  localparam int TAG_BUFFER = 3;
+
   // key mix, three shift-and-XOR steps
   function automatic logic [KEY_W-1:0] key_mix(input logic [KEY_W-1:0] key);
     logic [KEY_W-1:0] a;

@@ -41,8 +41,8 @@ module mtc_top
 );
 
   // sizes of the slice's queues, which the credits must match
-  localparam int LOOKUP_CREDITS = 12;
-  localparam int FILL_CREDITS = 3;
+  localparam int LOOKUP_CREDITS = INPUT_DEPTH;
+  localparam int FILL_CREDITS = FILL_DEPTH;
   localparam int RETURN_COUNT_W = 4;
   localparam int MISS_QUEUE_DEPTH = 8;
 
