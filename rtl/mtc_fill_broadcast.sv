@@ -38,8 +38,14 @@ module mtc_fill_broadcast
   logic [NUM_SLICES-1:0][CREDIT_W-1:0] credit;
   logic [NUM_SLICES-1:0]               has_credit;
   logic [NUM_SLICES-1:0]               returned;
+  logic [NUM_SLICES-1:0][CREDIT_W-1:0] credit_next;
+  logic [NUM_SLICES-1:0]               has_credit_next;
+  logic [NUM_SLICES-1:0]               input_slice;
+  logic [NUM_SLICES-1:0]               held_slice_next;
+  logic                                issue_next;
 
-  // the input register and the held fill form a two-entry buffer
+  // the input register and the held fill form a two-entry buffer, and a credit returned last cycle
+  // can be used at once
   assign push = fill_valid & fill_ready;
   assign issue = held_valid && (held_slice & has_credit) != '0;
   assign move = input_valid & (!held_valid | issue);
@@ -55,7 +61,7 @@ module mtc_fill_broadcast
     end else begin
       input_valid <= input_valid_next;
       held_valid <= held_valid_next;
-      fill_ready <= !(input_valid_next & held_valid_next);
+      fill_ready <= !(input_valid_next & held_valid_next & !issue_next);
       fill_taken <= push;
     end
   end
@@ -86,8 +92,12 @@ module mtc_fill_broadcast
   always_ff @(posedge held_clk) begin
     held_hash <= input_hash;
     held_data <= input_data;
+    held_slice <= input_slice;
+  end
+
+  always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      held_slice[s] <= input_hash[SEL_W-1:0] == SEL_W'(s);
+      input_slice[s] = input_hash[SEL_W-1:0] == SEL_W'(s);
     end
   end
 
@@ -97,18 +107,23 @@ module mtc_fill_broadcast
       credit <= {NUM_SLICES{CREDIT_W'(FILL_CREDITS)}};
       returned <= '0;
     end else begin
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        credit[s] <= credit[s] - CREDIT_W'(issue_valid[s]) + CREDIT_W'(returned[s]);
-      end
+      credit <= credit_next;
       returned <= credit_return;
     end
   end
 
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      has_credit[s] = credit[s] != '0;
+      has_credit[s] = credit[s] != '0 || returned[s];
+      credit_next[s] = credit[s] - CREDIT_W'(issue_valid[s]) + CREDIT_W'(returned[s]);
+      has_credit_next[s] = credit_next[s] != '0;
     end
   end
+
+  // the held fill that leaves next cycle frees the input register for a fill taken then, so
+  // ready stays high at one fill a cycle
+  assign held_slice_next = move ? input_slice : held_slice;
+  assign issue_next = held_valid_next && (held_slice_next & has_credit_next) != '0;
 
   assign issue_valid = held_slice & has_credit & {NUM_SLICES{held_valid}};
   assign issue_hash = held_hash;

@@ -23,6 +23,7 @@ module mtc_request_crossbar
   logic [NUM_SLICES-1:0][CREDIT_W-1:0] credit;
   logic [NUM_SLICES-1:0][CREDIT_W-1:0] taken;
   logic [NUM_SLICES-1:0]               returned;
+  logic [NUM_SLICES-1:0][CREDIT_W:0]   usable;
   logic [NUM_SLICES-1:0][PORTS-1:0]    lane_valid_next;
   logic [PORTS-1:0][NUM_SLICES-1:0]    want;
   logic [PORTS-1:0][NUM_SLICES-1:0][1:0] ahead;
@@ -48,13 +49,20 @@ module mtc_request_crossbar
     end
   end
 
+  // a credit returned last cycle is usable now; the sum comes from registers, beside the key mix
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      usable[s] = (CREDIT_W+1)'(credit[s]) + (CREDIT_W+1)'(returned[s]);
+    end
+  end
+
   always_comb begin
     taken = '0;
     port_pop = '0;
     lane_valid_next = '0;
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
-        if (want[p][s] && credit[s] > CREDIT_W'(ahead[p][s])) begin
+        if (want[p][s] && usable[s] > (CREDIT_W+1)'(ahead[p][s])) begin
           port_pop[p] = 1'b1;
           lane_valid_next[s][p] = 1'b1;
           taken[s] = taken[s] + 1'b1;

@@ -84,20 +84,13 @@ module mtc_slice
     end
   end
 
+  // the lane registers take every edge: a clock gate enabled straight from lkp_valid misses its
+  // setup within the pin budget
   for (genvar port = 0; port < PORTS; port++) begin : g_lane
-    logic lane_clk;
-
-    mtc_clock_gate u_gate (
-      .clk        (clk_core),
-      .enable     (lkp_valid[port]),
-      .test_enable(scan_en),
-      .gated_clk  (lane_clk)
-    );
-
     logic [KEY_W-1:0] hash;
     logic [RAY_W-1:0] tag;
 
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge clk_core) begin
       hash <= lkp_hash[KEY_W*port +: KEY_W];
       tag  <= lkp_tag[RAY_W*port +: RAY_W];
     end
@@ -114,6 +107,7 @@ module mtc_slice
   logic                    s1_same_set;
   logic [RAY_W-1:0]        s1_tag;
   logic [1:0]              s1_port;
+  logic [PORTS-1:0]        s1_port_select;
   logic [FILL_DEPTH-1:0]   s1_fill_select;
   logic                    s1_fill_last;
 
@@ -209,7 +203,7 @@ module mtc_slice
     .reset            (reset),
     .forward_pending  (forward_left != 2'd0),
     .fill_waiting     (fill_waiting),
-    .fill_in_flight   ((s1_valid && s1_kind == SLOT_FILL) || s2_fill),
+    .fill_in_flight   ((s1_valid && s1_kind == SLOT_FILL) || (s2_fill && !s2_fill_last)),
     .hold             (tag_buffer_full),
     .replay_available (replay_available),
     .input_available  (input_available),
@@ -264,14 +258,17 @@ module mtc_slice
       s1_kind <= SLOT_LOOKUP;
     end
     if (issue_forward) begin
-      s1_tag  <= forward_waiters[0][WAITER_W-1:2];
-      s1_port <= forward_waiters[0][1:0];
+      s1_tag         <= forward_waiters[0][WAITER_W-1:2];
+      s1_port        <= forward_waiters[0][1:0];
+      s1_port_select <= PORTS'(1) << forward_waiters[0][1:0];
     end else if (issue_replay) begin
-      s1_tag  <= replay_head[KEY_W +: RAY_W];
-      s1_port <= replay_head[REQUEST_W-1 -: 2];
+      s1_tag         <= replay_head[KEY_W +: RAY_W];
+      s1_port        <= replay_head[REQUEST_W-1 -: 2];
+      s1_port_select <= PORTS'(1) << replay_head[REQUEST_W-1 -: 2];
     end else begin
-      s1_tag  <= input_tag;
-      s1_port <= input_port;
+      s1_tag         <= input_tag;
+      s1_port        <= input_port;
+      s1_port_select <= PORTS'(1) << input_port;
     end
   end
 
@@ -392,7 +389,7 @@ module mtc_slice
       s2_drop     <= compare_drop;
       s2_forward  <= s1_forward;
       s2_request  <= s1_request;
-      ret_req     <= ((compare_hit || s1_forward) ? PORTS'(1) << s1_port : '0)
+      ret_req     <= ((compare_hit || s1_forward) ? s1_port_select : '0)
                    | (compare_fill ? match_first_port : '0);
       mis_req     <= compare_allocate;
     end
@@ -532,6 +529,12 @@ module mtc_slice
 
   assign fill_release = (s2_fill || s2_drop || s2_forward) && s2_fill_last;
 
+  // the credit goes back from the compare, because the next fill the foot sends reaches the
+  // entry only after its last read at the check
+  logic credit_release;
+
+  assign credit_release = compare_drop || (compare_fill && match_single) || (s1_forward && s1_fill_last);
+
   mtc_slice_fill #(
     .DEPTH(FILL_DEPTH)
   ) u_fill (
@@ -562,7 +565,7 @@ module mtc_slice
     .push      (s3_return),
     .push_port (s3_port),
     .push_hit  (s3_hit),
-    .push_check(s3_hit ? read_check : '0),
+    .push_check(read_check),
     .push_tag  (s3_tag),
     .push_data (s3_hit ? read_data : forward_data),
     .grant     (grant),
@@ -570,11 +573,10 @@ module mtc_slice
     .busy      (return_busy),
     .ret_valid (ret_valid),
     .ret_hit   (ret_hit),
+    .event_hit (evt_hit),
     .ret_tag   (ret_tag),
     .ret_data  (ret_data)
   );
-
-  assign evt_hit = ret_hit;
 
   // misses wait here for their grant
   logic             miss_available;
@@ -621,7 +623,7 @@ module mtc_slice
       cfg_busy   <= 1'b0;
     end else begin
       lkp_credit <= issue_lookup;
-      fil_credit <= fill_release;
+      fil_credit <= credit_release;
       evt_lookup <= s1_valid && s1_kind == SLOT_LOOKUP;
       evt_miss   <= s2_allocate;
       evt_merge  <= s2_merge;

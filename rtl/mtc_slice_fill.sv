@@ -26,18 +26,11 @@ module mtc_slice_fill
     return (32'(pointer) == DEPTH - 1) ? '0 : pointer + 1'b1;
   endfunction
 
-  // input register at the pins
+  // input register at the pins, ungated because fill_valid arrives too late for a clock gate
+  // enable; the buffer entries behind it are gated by in_valid
   logic              in_valid;
   logic [KEY_W-1:0]  in_hash;
   logic [DATA_W-1:0] in_data;
-  logic              in_clk;
-
-  mtc_clock_gate u_in_gate (
-    .clk        (clk),
-    .enable     (fill_valid),
-    .test_enable(scan_en),
-    .gated_clk  (in_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -47,7 +40,7 @@ module mtc_slice_fill
     end
   end
 
-  always_ff @(posedge in_clk) begin
+  always_ff @(posedge clk) begin
     in_hash <= fill_hash;
     in_data <= fill_data;
   end

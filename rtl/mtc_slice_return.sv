@@ -17,6 +17,7 @@ module mtc_slice_return
   output logic              busy,
   output logic [PORTS-1:0]  ret_valid,
   output logic              ret_hit,
+  output logic              event_hit,
   output logic [RAY_W-1:0]  ret_tag,
   output logic [DATA_W-1:0] ret_data
 );
@@ -89,7 +90,8 @@ module mtc_slice_return
     end
   end
 
-  // a return is good when all its check bits are clear, worked out for each entry before the select
+  // a hit is good when all its check bits are clear, and a forward always is; worked out for each
+  // entry before the select
   logic [DEPTH-1:0] entry_hit;
   logic [DEPTH-1:0] entry_good;
   logic             selected_hit;
@@ -98,7 +100,7 @@ module mtc_slice_return
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       entry_hit[slot]  = entries[slot][ENTRY_W-3];
-      entry_good[slot] = entries[slot][DATA_W+RAY_W +: PARITY_W+1] == '0;
+      entry_good[slot] = !entry_hit[slot] || entries[slot][DATA_W+RAY_W +: PARITY_W+1] == '0;
     end
   end
 
@@ -140,9 +142,11 @@ module mtc_slice_return
     if (reset) begin
       ret_valid <= '0;
       ret_hit   <= 1'b0;
+      event_hit <= 1'b0;
     end else begin
       ret_valid <= grant & {PORTS{selected_good}};
       ret_hit   <= popped && selected_good && selected_hit;
+      event_hit <= popped && selected_good && selected_hit;
     end
   end
 
