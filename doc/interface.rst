@@ -329,11 +329,12 @@ Reset of one domain alone
 Each domain has its own reset, taken through a two-flop synchronizer. The core
 reset then passes a register pipeline to the slices and the spine, timed so
 that every register of the core domain enters and leaves reset on one edge:
-the sixth or seventh rising edge of ``clk_core`` after ``rst_core_n`` changes.
-The register port reset takes effect on the second or third rising edge of
-``clk_csr`` after ``rst_csr_n`` changes. In each case the later edge applies
-only when the port changes within a setup time of an edge. ``scan_mode`` takes
-both resets straight from their ports.
+the sixth rising edge of ``clk_core`` after ``rst_core_n`` changes, counting
+the first edge after the change as the first. The register port reset takes
+effect on the third rising edge of ``clk_csr`` after ``rst_csr_n`` changes. In
+each case it is one edge later when the port changes within a setup time of an
+edge. With ``scan_mode`` high both resets skip their synchronizers, and the core
+reset takes effect on the fourth edge.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,56 @@
+#!/bin/bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+work=${BUILD:-build}/tb/four_slice
+threads=${THREADS:-4}
+floor=2500
+mkdir -p "$work"
+
+# the bench may not override parameters itself, so the override goes into a copy
+sed 's/^  mtc_top dut (/  mtc_top #(.NUM_SLICES(4)) dut (/' tb/mtc_tb.sv > "$work/mtc_tb_four.sv"
+if ! grep -q 'NUM_SLICES(4)' "$work/mtc_tb_four.sv"; then
+  echo "four_slice: the dut instance was not found in tb/mtc_tb.sv"
+  exit 1
+fi
+
+# same sources as the sign-off bench, with the kit's clock gate modelled
+mapfile -t sources < <(python3 -c '
+import json
+design = json.load(open("designs/mtc_top.json"))
+for name in design["files"] + design["bench"]["files"]:
+    if name != "tb/mtc_tb.sv":
+        print(name)
+')
+sources+=(tb/cells/*.sv "$work/mtc_tb_four.sv")
+
+verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module mtc_tb -Mdir "$work/obj" "${sources[@]}" > "$work/build.log" 2>&1 || {
+  tail -20 "$work/build.log"
+  echo "four_slice: build failed"
+  exit 1
+}
+
+status=0
+for test in workload collide; do
+  log=$work/$test.log
+  "$work/obj/Vmtc_tb" +test=$test +slices=4 +period_ns=0.6667 > "$log" 2>&1 || true
+  grep -E '^(ERROR|workload:)' "$log" || true
+  if [ "$(grep -v '^- ' "$log" | tail -1)" != "BENCH PASS" ]; then
+    echo "four_slice: run $test failed, see $log"
+    status=1
+  fi
+done
+
+rate=$(awk '$1 == "FIGURE" && $2 == "lookups_per_kcycle" {print $3}' "$work/workload.log")
+if [ -z "$rate" ]; then
+  echo "four_slice: the workload printed no figure"
+  exit 1
+fi
+echo "FIGURE lookups_per_kcycle $rate"
+if [ "$rate" -lt "$floor" ]; then
+  echo "four_slice: $rate lookups a kcycle, below $floor"
+  status=1
+fi
+exit $status
