@@ -217,8 +217,13 @@ high).
 Only the register port's request crosses to ``clk_core`` and its acknowledge
 back, each through a two-flop synchronizer. Address, write data and read data
 are held stable by the handshake and cross without synchronizers. Each
-domain's reset passes one two-flop synchronizer, and every other flop has a
-synchronous reset, because ASAP7 scan flops have no asynchronous reset.
+domain's reset passes a two-flop synchronizer in its own domain, and every
+other flop has a synchronous reset, because ASAP7 scan flops have no
+asynchronous reset. The register port's reset also passes a two-flop
+synchronizer into ``clk_core``, which blocks the core side from taking a
+request while the port is in reset. Without it, the request flop on
+``clk_csr``, which is reset a few ``clk_csr`` edges after the core domain is
+already running, could be taken as a control write at power-up.
 
 Timing budgets
 --------------

@@ -5,6 +5,7 @@ module mtc_csr_regs #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              csr_up,
   input  logic                              request,
   output logic                              acknowledge,
   input  logic                              access_write,
@@ -34,6 +35,7 @@ module mtc_csr_regs #(
 
   state_t                        state;
   logic                          request_sync;
+  logic                          request_seen;
   logic                          abandoned;
   logic [4:0]                    wait_count;
   logic                          ctrl_write;
@@ -47,7 +49,10 @@ module mtc_csr_regs #(
     .sync_out(request_sync)
   );
 
-  assign ctrl_write = state == IDLE && request_sync && access_write && access_word == 6'd1;
+  // a request counts only while the register port is out of reset; it may be unknown before then
+  assign request_seen = request_sync && csr_up;
+
+  assign ctrl_write = state == IDLE && request_seen && access_write && access_word == 6'd1;
   assign clear = ctrl_write && access_wdata[2];
 
   // read values
@@ -84,7 +89,7 @@ module mtc_csr_regs #(
         IDLE: begin
           abandoned <= 1'b0;
           wait_count <= '0;
-          if (request_sync) begin
+          if (request_seen) begin
             if (!access_write) begin
               read_data <= read_value;
             end
@@ -98,7 +103,7 @@ module mtc_csr_regs #(
           end
         end
         DRAIN: begin
-          if (!request_sync) begin
+          if (!request_seen) begin
             abandoned <= 1'b1;
           end
           if (!quiet) begin
@@ -112,13 +117,13 @@ module mtc_csr_regs #(
           end
         end
         FLUSHING: begin
-          if (!request_sync) begin
+          if (!request_seen) begin
             abandoned <= 1'b1;
           end
           wait_count <= wait_count + 1'b1;
           if (wait_count == 5'(FLUSH - 1)) begin
             hold <= 1'b0;
-            if (abandoned || !request_sync) begin
+            if (abandoned || !request_seen) begin
               state <= IDLE;
             end else begin
               acknowledge <= 1'b1;
@@ -127,7 +132,7 @@ module mtc_csr_regs #(
           end
         end
         default: begin
-          if (!request_sync) begin
+          if (!request_seen) begin
             acknowledge <= 1'b0;
             state <= IDLE;
           end

@@ -65,6 +65,7 @@ module mtc_foot
 
   logic                              rst_n;
   logic                              csr_rst_n;
+  logic                              csr_up;
   logic                              request;
   logic                              acknowledge;
   logic                              access_write;
@@ -89,7 +90,8 @@ module mtc_foot
     .mid_rst_n  (mid_rst_n),
     .slice_rst_n(slice_rst_n),
     .foot_rst_n (rst_n),
-    .csr_rst_n  (csr_rst_n)
+    .csr_rst_n  (csr_rst_n),
+    .csr_up     (csr_up)
   );
 
   // fill input and broadcast
@@ -205,6 +207,7 @@ module mtc_foot
   ) u_csr_regs (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .csr_up        (csr_up),
     .request       (request),
     .acknowledge   (acknowledge),
     .access_write  (access_write),

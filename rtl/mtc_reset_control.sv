@@ -7,11 +7,13 @@ module mtc_reset_control (
   output logic mid_rst_n,
   output logic slice_rst_n,
   output logic foot_rst_n,
-  output logic csr_rst_n
+  output logic csr_rst_n,
+  output logic csr_up
 );
 
   logic core_sync_n;
   logic csr_sync_n;
+  logic csr_core_sync_n;
   logic core_n;
 
   mtc_sync2 u_core_sync (
@@ -28,6 +30,18 @@ module mtc_reset_control (
 
   assign core_n = scan_mode ? rst_core_n : core_sync_n;
   assign csr_rst_n = scan_mode ? rst_csr_n : csr_sync_n;
+
+  // register port reset, seen in clk_core
+  // The request flop is unknown until the port reset reaches it on the third clk_csr edge, which
+  // can come after the core domain has left its own reset, so the core side takes no request
+  // while rst_csr_n is low.
+  mtc_sync2 u_csr_core_sync (
+    .clk     (clk_core),
+    .async_in(rst_csr_n),
+    .sync_out(csr_core_sync_n)
+  );
+
+  assign csr_up = scan_mode ? rst_csr_n : csr_core_sync_n;
 
   // core reset pipeline. The mid station and the head add one register each, and the
   // foot and the lower slices take delayed copies, so every station and slice of the

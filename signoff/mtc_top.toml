@@ -40,4 +40,4 @@ reason = "scan flops are swapped in and chained after the floorplan"
 scheme = "reset"
 from = ["rst_core_n", "rst_csr_n"]
 modes = ["func"]
-reason = "outside reset pins, each taken through its domain's two-flop synchronizer"
+reason = "outside reset pins, each taken through two-flop synchronizers; rst_csr_n also into clk_core to hold off register requests"
