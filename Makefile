@@ -19,6 +19,7 @@ help:
 	@echo "make signoff          rebuild every level and run the whole sign-off"
 
 -include tools/tools.mk
+-include tools/sim.mk
 -include model/model.mk
 -include flow/mtc_slice/slice.mk
 -include flow/mtc_top/top.mk

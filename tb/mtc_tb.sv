@@ -375,6 +375,7 @@ module mtc_tb;
 
   bit core_falling = 1;
   bit core_reset_seen = 0;
+  bit outputs_known = 0;
   bit check_reset_timing = 0;
 
   // The port changes between edges. Every core register then enters and leaves reset on the sixth
@@ -491,12 +492,18 @@ module mtc_tb;
       end
     end
 
-    check_invalidate();
-    sample_requests();
-    sample_returns();
-    sample_misses();
-    sample_fills();
-    sample_bvh();
+    // outputs mean nothing until the first reset has reached them
+    if (core_reset_seen) begin
+      outputs_known = 1;
+    end
+    if (outputs_known) begin
+      check_invalidate();
+      sample_requests();
+      sample_returns();
+      sample_misses();
+      sample_fills();
+      sample_bvh();
+    end
 
     // reset port
     if (core_low_left > 0) begin
