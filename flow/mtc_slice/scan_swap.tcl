@@ -1,0 +1,3 @@
+# scan flops in place of plain ones, before placement
+set swapped [scan_swap_flops scan_en]
+puts "scan flops swapped $swapped"

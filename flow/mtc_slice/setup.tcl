@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] .. common flow.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+set design mtc_slice
+set ::mtc_scan_free 1
+
+# outline and floorplan
+set slice_width [flow_env SLICE_WIDTH 156]
+set slice_height [flow_env SLICE_HEIGHT 175]
+set macro_halo [flow_env SLICE_MACRO_HALO 2.0]
+set pin_channel [flow_env SLICE_PIN_CHANNEL 10.0]
+set tag_inset [flow_env SLICE_TAG_INSET 10.0]
+set utilization 62
+
+# placement
+set place_density [flow_env SLICE_PLACE_DENSITY 0.55]
+
+# scan
+set scan_chains 8
+set scan_max_flops 2000
+
+# routing
+set min_layer M2
+set max_layer M6
