@@ -34,3 +34,10 @@ bench-verilator:
 	  > $(VERILATOR_BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(VERILATOR_BENCH_DIR)/build.log; exit 1; }
 	cd $(SIM_ROOT) && scripts/bench_runs.sh $(VERILATOR_BENCH_DIR) "" $(VERILATOR_BENCH_DIR)/obj/bench
+
+# every installed tool that the build calls
+.PHONY: tools-check
+tools-check:
+	@for tool in signoff verilator yosys openroad klayout gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done; echo "tools present"
