@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 20 ps setup uncertainty; hold is the worst of
+the corners the run timed. The commit is the one whose RTL and scripts the run
+used. A dash means the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 9 12 8 8 8 8 6 10 10
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - bench-throughput
+     - a0a2b8e
+     - top
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - four-state
+     - fc6ced3
+     - top
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - slice-first-layout
+     - a0a2b8e
+     - slice
+     - placed
+     - -17.2
+     - -0.32
+     - 5.9
+     - -
+     - -
+     - 27,300
+     - 43,808
+   * - slice-first-layout
+     - a0a2b8e
+     - slice
+     - routed
+     - -57.2
+     - -40.6
+     - -0.9
+     - 0
+     - 0
+     - 27,300
+     - 49,216
+   * - top-first-placement
+     - fc6ced3
+     - top
+     - placed
+     - -145.6
+     - -49.1
+     - -4.9
+     - 36,445
+     - -
+     - 364,110
+     - 94,390
+
+Area is the core outline. Cells count standard cells without taps, end caps
+and fill.
+
+Records
+-------
+
+- ``bench-throughput.rst``: the fill port's ready capped the workload at 2,458
+  lookups per 1,000 cycles.
+- ``four-state.rst``: unknown control outputs in four-state simulation.
+- ``slice-first-layout.rst``: the slice through routing, and the 100 ps
+  boundary share after the clock tree.
+- ``top-first-placement.rst``: the top's first placement, long spine paths and
+  congestion at the slice pin edges.
