@@ -2,7 +2,7 @@ Unknown control outputs in four-state simulation
 ================================================
 
 The bench passed all 12 runs in the two-state simulator but failed 10 of 12 in
-the four-state simulator on commit 8aa9643^ (``make bench-four-state``, seeds 1
+the four-state simulator on commit 200142c (``make bench-four-state``, seeds 1
 and 2)::
 
     ERROR at 181.485 ns: unknown control output: req_ready 1111 rsp_valid 000x miss_valid 0 fill_ready 1 bvh_in_ready 1 bvh_out_valid 0
