@@ -4,7 +4,8 @@ Herse-MTC design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. The findings below were fixed in
 the plan, and each is covered by a bench run, a script or a layout run. A second
-reading of the plan added S1 to S3. A bench run is named by its plusarg
+reading of the plan added S1 to S3, and S4 records a change made after the
+first placement. A bench run is named by its plusarg
 (``test=NAME``).
 
 .. list-table::
@@ -131,3 +132,14 @@ reading of the plan added S1 to S3. A bench run is named by its plusarg
        slice's analysis is fed only at those crossings.
      - the slice's ``ir`` check fed at the crossings; the project's IR sum
        script
+   * - S4
+     - moderate
+     - Placed at 458 x 795 um, one mid station register driving the request
+       lanes of all eight slices, and the foot's fill register driving pairs 2
+       and 3 and the mid station, missed the slow corner by up to 146 ps on wire
+       alone.
+     - Broadcast registers copied a pair; pair 2 takes its fill from the mid
+       station, one cycle later, and returns its credit there. Hit latency is
+       unchanged at 10 cycles.
+     - placed timing of the top at SS in the runs table; every bench run, the
+       four-slice throughput script

@@ -205,7 +205,9 @@ key. The decoder must answer every miss with exactly one fill of the same key,
 in any order, and may hold a fill while ``fill_ready`` is low. A fill is
 written to the slice of its key and forwarded to every ray waiting on that
 key, one return a cycle. ``miss_valid`` stays high with the same key until
-``miss_ready`` is seen.
+``miss_ready`` is seen. Misses leave in the order in which the block takes
+them from the slices, round-robin over the slices that have a miss waiting,
+so a slice with a miss waiting sends it before any other slice sends two.
 
 While the core domain is in reset, the decoder must discard every miss it has
 taken from the block and every fill it holds for the block, because the miss
@@ -308,6 +310,8 @@ stable.
      - fills dropped because they found no miss-table entry
 
 Counters are 32 bits, wrap, and clear on a core reset and on ``CTRL.CLEAR``.
+Counters are updated some cycles after their events, so a read taken while
+traffic runs may leave out the most recent ones.
 A read of an unmapped address returns 0, and a write to it or to a read-only
 register is acknowledged and has no effect. A write's acknowledge comes after
 its effect: after ``INVALIDATE`` it comes once every line is invalid.

@@ -78,7 +78,7 @@ Units
      - four 738-bit AND-OR lanes, one per return port, registered at the mid station (pairs 2 and 3) and at the head (all pairs)
    * - top
      - fill broadcast
-     - fill input register, slice decode, per-slice fill credits, broadcast from the foot to pairs 2 and 3 and from the mid station to pairs 0 and 1
+     - fill input register, slice decode, per-slice fill credits, broadcast from the foot to pair 3 and from the mid station to pairs 0 to 2, one register copy a pair
    * - top
      - miss arbiter
      - at the foot, one slice's miss a cycle from per-slice pending counts, with pairs 0 and 1 registered at the mid station
@@ -110,6 +110,16 @@ Units
 Every request from a slice to an arbiter (a return, a miss) is a one-cycle pulse
 for exactly one item, and the arbiter counts pending items per slice, so a
 registered grant never sends an item twice.
+
+Broadcast registers are copied so that each copy drives one pair, or one slice
+of the last pair: the request lanes at the mid station, the fill at the mid
+station and the foot, and the last stage of the reset pipeline. The return lanes
+merge on the arbiter's own registered grant, copied beside each merge, and a
+slice's ``ret_valid`` only gives the lane's valid bit. The miss merges at the
+foot and the mid station are selected the same way from relayed grants. Slice
+events are summed at the mid station and again at the foot, and each counter is
+two 16-bit halves with a registered carry; a register access waits for a
+pending carry, so a read never sees half of one.
 
 Hit pipeline
 ------------

@@ -1,6 +1,7 @@
 module mtc_csr_regs #(
   parameter  int NUM_SLICES = 8,
   parameter  int INC_W      = 4,
+  parameter  int COPIES     = 1,
   localparam int COUNTERS   = 9
 ) (
   input  logic                              clk,
@@ -17,14 +18,15 @@ module mtc_csr_regs #(
   input  logic                              armed,
   input  logic [COUNTERS-1:0][INC_W-1:0]    count_inc,
   output logic                              hold,
-  output logic                              cfg_invalidate,
-  output logic                              cfg_inject
+  output logic [COPIES-1:0]                 cfg_invalidate,
+  output logic [COPIES-1:0]                 cfg_inject
 );
 
   // quiet must last this long before the invalidate pulse, to cover the status delay
   // from every slice and station to the foot
   localparam int SETTLE = 16;
   localparam int FLUSH = 4;
+  localparam int HALF = 16;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -36,12 +38,15 @@ module mtc_csr_regs #(
   state_t                        state;
   logic                          request_sync;
   logic                          request_seen;
+  logic                          access_start;
   logic                          abandoned;
   logic [4:0]                    wait_count;
   logic                          ctrl_write;
   logic                          clear;
   logic [31:0]                   read_value;
-  logic [COUNTERS-1:0][31:0]     counter;
+  logic [COUNTERS-1:0][HALF-1:0] counter_low;
+  logic [COUNTERS-1:0][HALF-1:0] counter_high;
+  logic [COUNTERS-1:0]           carry;
 
   mtc_sync2 u_request_sync (
     .clk     (clk),
@@ -52,7 +57,10 @@ module mtc_csr_regs #(
   // a request counts only while the register port is out of reset; it may be unknown before then
   assign request_seen = request_sync && csr_up;
 
-  assign ctrl_write = state == IDLE && request_seen && access_write && access_word == 6'd1;
+  // an access waits while a counter carry is pending, so that a read never sees half a carry
+  assign access_start = request_seen && carry == '0;
+
+  assign ctrl_write = state == IDLE && access_start && access_write && access_word == 6'd1;
   assign clear = ctrl_write && access_wdata[2];
 
   // read values
@@ -64,14 +72,15 @@ module mtc_csr_regs #(
       default: begin
         for (int c = 0; c < COUNTERS; c++) begin
           if (access_word == 6'(c + 4)) begin
-            read_value = counter[c];
+            read_value = {counter_high[c], counter_low[c]};
           end
         end
       end
     endcase
   end
 
-  // an access whose request falls before it completes is finished without an acknowledge
+  // An access whose request falls before it completes is finished without an acknowledge.
+  // The control pulses are registered in copies, one for each slice that the foot drives.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -79,17 +88,17 @@ module mtc_csr_regs #(
       abandoned <= 1'b0;
       wait_count <= '0;
       hold <= 1'b0;
-      cfg_invalidate <= 1'b0;
-      cfg_inject <= 1'b0;
+      cfg_invalidate <= '0;
+      cfg_inject <= '0;
       read_data <= '0;
     end else begin
-      cfg_invalidate <= 1'b0;
-      cfg_inject <= ctrl_write && access_wdata[1];
+      cfg_invalidate <= '0;
+      cfg_inject <= {COPIES{ctrl_write && access_wdata[1]}};
       case (state)
         IDLE: begin
           abandoned <= 1'b0;
           wait_count <= '0;
-          if (request_seen) begin
+          if (access_start) begin
             if (!access_write) begin
               read_data <= read_value;
             end
@@ -109,7 +118,7 @@ module mtc_csr_regs #(
           if (!quiet) begin
             wait_count <= '0;
           end else if (wait_count == 5'(SETTLE - 1)) begin
-            cfg_invalidate <= 1'b1;
+            cfg_invalidate <= '1;
             wait_count <= '0;
             state <= FLUSHING;
           end else begin
@@ -141,13 +150,16 @@ module mtc_csr_regs #(
     end
   end
 
-  // event counters
+  // event counters, in two halves with the carry between them registered
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      counter <= '0;
+      counter_low <= '0;
+      counter_high <= '0;
+      carry <= '0;
     end else begin
       for (int c = 0; c < COUNTERS; c++) begin
-        counter[c] <= counter[c] + 32'(count_inc[c]);
+        {carry[c], counter_low[c]} <= {1'b0, counter_low[c]} + (HALF + 1)'(count_inc[c]);
+        counter_high[c] <= counter_high[c] + HALF'(carry[c]);
       end
     end
   end

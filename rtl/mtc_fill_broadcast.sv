@@ -17,7 +17,9 @@ module mtc_fill_broadcast
   input  logic [NUM_SLICES-1:0] credit_return,
   output logic [NUM_SLICES-1:0] issue_valid,
   output logic [KEY_W-1:0]      issue_hash,
-  output logic [DATA_W-1:0]     issue_data
+  output logic [DATA_W-1:0]     issue_data,
+  output logic [KEY_W-1:0]      relay_hash,
+  output logic [DATA_W-1:0]     relay_data
 );
 
   logic                                push;
@@ -89,10 +91,13 @@ module mtc_fill_broadcast
     .gated_clk  (held_clk)
   );
 
+  // the held fill is copied for the mid station, which relays it to every pair but the last
   always_ff @(posedge held_clk) begin
     held_hash <= input_hash;
     held_data <= input_data;
     held_slice <= input_slice;
+    relay_hash <= input_hash;
+    relay_data <= input_data;
   end
 
   always_comb begin

@@ -6,6 +6,7 @@ module mtc_foot
   parameter  int MISS_QUEUE_DEPTH = 8,
   localparam int UPPER            = NUM_SLICES / 2,
   localparam int LOWER            = NUM_SLICES - UPPER,
+  localparam int MID_FILL         = NUM_SLICES - 2,
   localparam int EVENTS           = 7,
   localparam int EVENT_W          = $clog2(UPPER + 1),
   localparam int INC_W            = $clog2(NUM_SLICES + 1),
@@ -34,12 +35,14 @@ module mtc_foot
   output logic                                csr_ack,
   output logic [31:0]                         csr_rdata,
   output logic                                mid_rst_n,
-  output logic                                slice_rst_n,
+  output logic [LOWER-1:0]                    slice_rst_n,
   output logic [NUM_SLICES-1:0]               fil_valid,
   output logic [KEY_W-1:0]                    fil_hash,
   output logic [DATA_W-1:0]                   fil_data,
-  input  logic [LOWER-1:0]                    lower_fil_credit,
-  input  logic [UPPER-1:0]                    upper_fil_credit,
+  output logic [KEY_W-1:0]                    mid_fil_hash,
+  output logic [DATA_W-1:0]                   mid_fil_data,
+  input  logic [NUM_SLICES-MID_FILL-1:0]      foot_fil_credit,
+  input  logic [MID_FILL-1:0]                 mid_fil_credit,
   input  logic [LOWER-1:0]                    lower_mis_req,
   input  logic [UPPER-1:0]                    upper_mis_req,
   output logic [NUM_SLICES-1:0]               mis_grant,
@@ -56,8 +59,8 @@ module mtc_foot
   input  logic                                head_idle,
   input  logic                                mid_idle,
   input  logic [2:0]                          return_count,
-  output logic                                cfg_invalidate,
-  output logic                                cfg_inject,
+  output logic [LOWER:0]                      cfg_invalidate,
+  output logic [LOWER:0]                      cfg_inject,
   output logic                                hold,
   output logic                                bvh_out_valid,
   output logic [BVH_W-1:0]                    bvh_out_data
@@ -74,14 +77,22 @@ module mtc_foot
   logic [31:0]                       read_data;
   logic                              fill_taken;
   logic                              miss_pop;
+  logic [LOWER:0]                    miss_select;
   logic [EVENTS-1:0][LOWER-1:0]      lower_event_q;
+  logic [EVENTS-1:0][EVENT_W-1:0]    upper_event_count_q;
   logic                              lower_busy_q;
   logic                              lower_armed_q;
+  logic                              upper_busy_q;
+  logic                              upper_armed_q;
+  logic                              head_idle_q;
+  logic                              mid_idle_q;
   logic [EVENTS-1:0][INC_W-1:0]      event_inc;
   logic [COUNTERS-1:0][INC_W-1:0]    count_inc;
   logic                              quiet;
 
-  mtc_reset_control u_reset (
+  mtc_reset_control #(
+    .SLICES(LOWER)
+  ) u_reset (
     .clk_core   (clk_core),
     .clk_csr    (clk_csr),
     .rst_core_n (rst_core_n),
@@ -107,10 +118,12 @@ module mtc_foot
     .fill_key     (fill_key),
     .fill_data    (fill_data),
     .fill_taken   (fill_taken),
-    .credit_return({lower_fil_credit, upper_fil_credit}),
+    .credit_return({foot_fil_credit, mid_fil_credit}),
     .issue_valid  (fil_valid),
     .issue_hash   (fil_hash),
-    .issue_data   (fil_data)
+    .issue_data   (fil_data),
+    .relay_hash   (mid_fil_hash),
+    .relay_data   (mid_fil_data)
   );
 
   // miss arbiter and miss port
@@ -118,46 +131,58 @@ module mtc_foot
     .NUM_SLICES (NUM_SLICES),
     .QUEUE_DEPTH(MISS_QUEUE_DEPTH)
   ) u_miss_arbiter (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .miss_req  ({lower_mis_req, upper_mis_req}),
-    .queue_pop (miss_pop),
-    .miss_grant(mis_grant)
+    .clk           (clk_core),
+    .rst_n         (rst_n),
+    .miss_req      ({lower_mis_req, upper_mis_req}),
+    .queue_pop     (miss_pop),
+    .miss_grant    (mis_grant),
+    .arrival_select(miss_select)
   );
 
   mtc_miss_queue #(
     .NUM_SLICES(NUM_SLICES),
     .DEPTH     (MISS_QUEUE_DEPTH)
   ) u_miss_queue (
-    .clk        (clk_core),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .lower_valid(lower_mis_valid),
-    .lower_hash (lower_mis_hash),
-    .upper_valid(upper_miss_valid),
-    .upper_hash (upper_miss_hash),
-    .miss_valid (miss_valid),
-    .miss_ready (miss_ready),
-    .miss_key   (miss_key),
-    .pop        (miss_pop)
+    .clk           (clk_core),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .arrival_select(miss_select),
+    .lower_valid   (lower_mis_valid),
+    .lower_hash    (lower_mis_hash),
+    .upper_valid   (upper_miss_valid),
+    .upper_hash    (upper_miss_hash),
+    .miss_valid    (miss_valid),
+    .miss_ready    (miss_ready),
+    .miss_key      (miss_key),
+    .pop           (miss_pop)
   );
 
-  // events and status of the lower half
+  // events and status, registered at the foot before they are summed
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       lower_event_q <= '0;
+      upper_event_count_q <= '0;
       lower_busy_q <= 1'b0;
       lower_armed_q <= 1'b0;
+      upper_busy_q <= 1'b0;
+      upper_armed_q <= 1'b0;
+      head_idle_q <= 1'b0;
+      mid_idle_q <= 1'b0;
     end else begin
       lower_event_q <= lower_event;
+      upper_event_count_q <= upper_event_count;
       lower_busy_q <= lower_busy != '0;
       lower_armed_q <= lower_armed != '0;
+      upper_busy_q <= upper_busy;
+      upper_armed_q <= upper_armed;
+      head_idle_q <= head_idle;
+      mid_idle_q <= mid_idle;
     end
   end
 
   always_comb begin
     for (int e = 0; e < EVENTS; e++) begin
-      event_inc[e] = INC_W'(upper_event_count[e]);
+      event_inc[e] = INC_W'(upper_event_count_q[e]);
       for (int s = 0; s < LOWER; s++) begin
         event_inc[e] = event_inc[e] + INC_W'(lower_event_q[e][s]);
       end
@@ -181,7 +206,7 @@ module mtc_foot
     end
   end
 
-  assign quiet = head_idle && mid_idle && !upper_busy && !lower_busy_q;
+  assign quiet = head_idle_q && mid_idle_q && !upper_busy_q && !lower_busy_q;
 
   // register port
   mtc_csr_port u_csr_port (
@@ -203,7 +228,8 @@ module mtc_foot
 
   mtc_csr_regs #(
     .NUM_SLICES(NUM_SLICES),
-    .INC_W     (INC_W)
+    .INC_W     (INC_W),
+    .COPIES    (LOWER + 1)
   ) u_csr_regs (
     .clk           (clk_core),
     .rst_n         (rst_n),
@@ -215,8 +241,8 @@ module mtc_foot
     .access_wdata  (access_wdata),
     .read_data     (read_data),
     .quiet         (quiet),
-    .busy          (upper_busy | lower_busy_q),
-    .armed         (upper_armed | lower_armed_q),
+    .busy          (upper_busy_q | lower_busy_q),
+    .armed         (upper_armed_q | lower_armed_q),
     .count_inc     (count_inc),
     .hold          (hold),
     .cfg_invalidate(cfg_invalidate),

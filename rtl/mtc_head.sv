@@ -20,14 +20,15 @@ module mtc_head
   output logic [PORTS*RAY_W-1:0]              rsp_tag,
   output logic [PORTS*DATA_W-1:0]             rsp_data,
   output logic [NUM_SLICES-1:0][PORTS-1:0]    lane_valid,
-  output logic [PORTS-1:0][KEY_W-1:0]         lane_hash,
-  output logic [PORTS-1:0][RAY_W-1:0]         lane_tag,
+  output logic [1:0][PORTS-1:0][KEY_W-1:0]    lane_hash,
+  output logic [1:0][PORTS-1:0][RAY_W-1:0]    lane_tag,
   input  logic [UPPER-1:0]                    upper_lkp_credit,
   input  logic [LOWER-1:0]                    lower_lkp_credit,
   input  logic [UPPER-1:0][PORTS-1:0]         upper_ret_valid,
   input  logic [UPPER-1:0]                    upper_ret_hit,
   input  logic [UPPER-1:0][RAY_W-1:0]         upper_ret_tag,
   input  logic [UPPER-1:0][DATA_W-1:0]        upper_ret_data,
+  input  logic [PORTS-1:0][UPPER:0]           return_select,
   input  logic [PORTS-1:0]                    mid_return_valid,
   input  logic [PORTS-1:0][RETURN_W-1:0]      mid_return_payload,
   output logic                                idle,
@@ -46,6 +47,9 @@ module mtc_head
   logic [PORTS-1:0]            port_pop;
   logic [PORTS-1:0]            port_empty;
   logic                        lanes_idle;
+  logic [PORTS-1:0]            return_pending;
+  logic                        ports_idle;
+  logic                        returns_idle;
 
   always_ff @(posedge clk_core) begin
     rst_n <= rst_in_n;
@@ -113,13 +117,16 @@ module mtc_head
 
     mtc_return_lane #(
       .INPUTS(UPPER + 1),
-      .WIDTH (RETURN_W)
+      .WIDTH (RETURN_W),
+      .GROUPS(8)
     ) u_lane (
       .clk        (clk_core),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
+      .select_next(return_select[p]),
       .in_valid   (in_valid),
       .in_payload (in_payload),
+      .pending    (return_pending[p]),
       .out_valid  (rsp_valid[p]),
       .out_payload(out_payload)
     );
@@ -129,13 +136,18 @@ module mtc_head
     assign rsp_data[DATA_W*p +: DATA_W] = out_payload[DATA_W-1:0];
   end
 
-  // status towards the register port
+  // status towards the register port, its terms registered where they arise because the
+  // ports, the lanes and the return registers are spread across the head strip
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      ports_idle <= 1'b0;
+      returns_idle <= 1'b0;
       idle <= 1'b0;
       return_count <= '0;
     end else begin
-      idle <= port_empty == '1 && lanes_idle && rsp_valid == '0;
+      ports_idle <= port_empty == '1;
+      returns_idle <= rsp_valid == '0 && return_pending == '0;
+      idle <= ports_idle && lanes_idle && returns_idle;
       return_count <= 3'(rsp_valid[0]) + 3'(rsp_valid[1]) + 3'(rsp_valid[2]) + 3'(rsp_valid[3]);
     end
   end

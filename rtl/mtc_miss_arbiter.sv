@@ -4,6 +4,7 @@ module mtc_miss_arbiter
   parameter  int NUM_SLICES  = 8,
   parameter  int QUEUE_DEPTH = 8,
   localparam int UPPER       = NUM_SLICES / 2,
+  localparam int LOWER       = NUM_SLICES - UPPER,
   localparam int SEL_W       = $clog2(NUM_SLICES),
   localparam int COUNT_W     = $clog2(MISS_ENTRIES + 1),
   localparam int CREDIT_W    = $clog2(QUEUE_DEPTH + 1)
@@ -12,7 +13,8 @@ module mtc_miss_arbiter
   input  logic                  rst_n,
   input  logic [NUM_SLICES-1:0] miss_req,
   input  logic                  queue_pop,
-  output logic [NUM_SLICES-1:0] miss_grant
+  output logic [NUM_SLICES-1:0] miss_grant,
+  output logic [LOWER:0]        arrival_select
 );
 
   logic [NUM_SLICES-1:0][COUNT_W-1:0]  count;
@@ -26,6 +28,8 @@ module mtc_miss_arbiter
   logic [NUM_SLICES-1:0]               grant;
   logic [NUM_SLICES-1:UPPER]           grant_wait;
   logic [NUM_SLICES-1:UPPER]           grant_late;
+  logic [2:0]                          upper_granted;
+  logic [LOWER-1:0]                    lower_granted;
 
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
@@ -85,5 +89,20 @@ module mtc_miss_arbiter
   // the lower half waits two cycles, matching the mid station's two registers on the
   // upper half's grant and miss, so every miss reaches the queue five cycles after its grant
   assign miss_grant = {grant_late, grant[UPPER-1:0]};
+
+  // Queue input selects, from the grants, for the cycle in which each miss arrives: the
+  // upper half's merged register (index LOWER) or a lower slice. The slices' valid bits
+  // only decide whether a miss was sent.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_granted <= '0;
+      lower_granted <= '0;
+      arrival_select <= '0;
+    end else begin
+      upper_granted <= {upper_granted[1:0], grant[UPPER-1:0] != '0};
+      lower_granted <= grant_late;
+      arrival_select <= {upper_granted[2], lower_granted};
+    end
+  end
 
 endmodule

@@ -9,6 +9,7 @@ module mtc_miss_queue
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic [LOWER:0]              arrival_select,
   input  logic [LOWER-1:0]            lower_valid,
   input  logic [LOWER-1:0][KEY_W-1:0] lower_hash,
   input  logic                        upper_valid,
@@ -30,13 +31,13 @@ module mtc_miss_queue
   logic [INDEX_W:0]            count;
   logic                        port_clk;
 
-  // one miss arrives a cycle at most
+  // one miss arrives a cycle at most, merged by the arbiter's select
   always_comb begin
-    arrival_valid = upper_valid;
-    arrival_hash = upper_hash & {KEY_W{upper_valid}};
+    arrival_valid = upper_valid & arrival_select[LOWER];
+    arrival_hash = upper_hash & {KEY_W{arrival_select[LOWER]}};
     for (int i = 0; i < LOWER; i++) begin
-      arrival_valid = arrival_valid | lower_valid[i];
-      arrival_hash = arrival_hash | (lower_hash[i] & {KEY_W{lower_valid[i]}});
+      arrival_valid = arrival_valid | (lower_valid[i] & arrival_select[i]);
+      arrival_hash = arrival_hash | (lower_hash[i] & {KEY_W{arrival_select[i]}});
     end
   end
 
@@ -50,7 +51,7 @@ module mtc_miss_queue
 
   mtc_clock_gate u_capture_gate (
     .clk        (clk),
-    .enable     (arrival_valid),
+    .enable     (arrival_select != '0),
     .test_enable(scan_en),
     .gated_clk  (capture_clk)
   );

@@ -33,6 +33,18 @@ package mtc_pkg;
     return b ^ (b >> 5);
   endfunction
 
+  // key_mix in two parts, key_mix(k) == key_mix_late(key_mix_early(k)), so that a
+  // register can sit between them
+  function automatic logic [KEY_W-1:0] key_mix_early(input logic [KEY_W-1:0] key);
+    logic [KEY_W-1:0] a;
+    a = key ^ (key >> 18);
+    return a ^ (a << 9);
+  endfunction
+
+  function automatic logic [KEY_W-1:0] key_mix_late(input logic [KEY_W-1:0] b);
+    return b ^ (b >> 5);
+  endfunction
+
   // inverse of key_mix, steps undone in reverse order
   function automatic logic [KEY_W-1:0] key_unmix(input logic [KEY_W-1:0] hash);
     logic [KEY_W-1:0] b;

@@ -15,8 +15,8 @@ module mtc_request_crossbar
   output logic [PORTS-1:0]                    port_pop,
   input  logic [NUM_SLICES-1:0]               credit_return,
   output logic [NUM_SLICES-1:0][PORTS-1:0]    lane_valid,
-  output logic [PORTS-1:0][KEY_W-1:0]         lane_hash,
-  output logic [PORTS-1:0][RAY_W-1:0]         lane_tag,
+  output logic [1:0][PORTS-1:0][KEY_W-1:0]    lane_hash,
+  output logic [1:0][PORTS-1:0][RAY_W-1:0]    lane_tag,
   output logic                                idle
 );
 
@@ -49,7 +49,7 @@ module mtc_request_crossbar
     end
   end
 
-  // a credit returned last cycle is usable now; the sum comes from registers, beside the key mix
+  // a credit returned last cycle is usable now; the sum comes from registers, beside the slice decode
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       usable[s] = (CREDIT_W+1)'(credit[s]) + (CREDIT_W+1)'(returned[s]);
@@ -76,20 +76,22 @@ module mtc_request_crossbar
       credit <= {NUM_SLICES{CREDIT_W'(LOOKUP_CREDITS)}};
       returned <= '0;
       lane_valid <= '0;
+      idle <= 1'b0;
     end else begin
       for (int s = 0; s < NUM_SLICES; s++) begin
         credit[s] <= credit[s] - taken[s] + CREDIT_W'(returned[s]);
       end
       returned <= credit_return;
       lane_valid <= lane_valid_next;
+      idle <= lane_valid_next == '0;
     end
   end
 
-  // head lane registers
+  // head lane registers, one copy for the mid station's registers of each half
   for (genvar p = 0; p < PORTS; p++) begin : gen_lane
-    logic             lane_clk;
-    logic [KEY_W-1:0] hash_q;
-    logic [RAY_W-1:0] tag_q;
+    logic                  lane_clk;
+    logic [1:0][KEY_W-1:0] hash_q;
+    logic [1:0][RAY_W-1:0] tag_q;
 
     mtc_clock_gate u_gate (
       .clk        (clk),
@@ -99,14 +101,14 @@ module mtc_request_crossbar
     );
 
     always_ff @(posedge lane_clk) begin
-      hash_q <= port_hash[p];
-      tag_q <= port_tag[p];
+      hash_q <= {2{port_hash[p]}};
+      tag_q <= {2{port_tag[p]}};
     end
 
-    assign lane_hash[p] = hash_q;
-    assign lane_tag[p] = tag_q;
+    for (genvar h = 0; h < 2; h++) begin : gen_half
+      assign lane_hash[h][p] = hash_q[h];
+      assign lane_tag[h][p] = tag_q[h];
+    end
   end
-
-  assign idle = lane_valid == '0;
 
 endmodule

@@ -26,9 +26,10 @@ module mtc_request_port
   logic             second_load;
   logic             first_clk;
   logic             second_clk;
-  logic [KEY_W-1:0] first_key;
+  logic [KEY_W-1:0] req_mixed;
+  logic [KEY_W-1:0] first_mixed;
   logic [RAY_W-1:0] first_tag;
-  logic [KEY_W-1:0] second_key;
+  logic [KEY_W-1:0] second_mixed;
   logic [RAY_W-1:0] second_tag;
 
   assign push = req_valid & req_ready;
@@ -71,7 +72,11 @@ module mtc_request_port
     end
   end
 
-  // entry data
+  // Entry data, with the key partly mixed on the way in, so that only the last step of
+  // the mix stays ahead of the slice decode and the credits. The whole mix does not fit
+  // after the port's input delay.
+  assign req_mixed = key_mix_early(req_key);
+
   mtc_clock_gate u_first_gate (
     .clk        (clk),
     .enable     (first_load),
@@ -81,10 +86,10 @@ module mtc_request_port
 
   always_ff @(posedge first_clk) begin
     if (first_from_second) begin
-      first_key <= second_key;
+      first_mixed <= second_mixed;
       first_tag <= second_tag;
     end else begin
-      first_key <= req_key;
+      first_mixed <= req_mixed;
       first_tag <= req_tag;
     end
   end
@@ -97,12 +102,12 @@ module mtc_request_port
   );
 
   always_ff @(posedge second_clk) begin
-    second_key <= req_key;
+    second_mixed <= req_mixed;
     second_tag <= req_tag;
   end
 
   assign head_valid = first_valid;
-  assign head_hash = key_mix(first_key);
+  assign head_hash = key_mix_late(first_mixed);
   assign head_tag = first_tag;
   assign empty = !first_valid;
 

@@ -1,11 +1,13 @@
-module mtc_reset_control (
+module mtc_reset_control #(
+  parameter int SLICES = 4
+) (
   input  logic clk_core,
   input  logic clk_csr,
   input  logic rst_core_n,
   input  logic rst_csr_n,
   input  logic scan_mode,
   output logic mid_rst_n,
-  output logic slice_rst_n,
+  output logic [SLICES-1:0] slice_rst_n,
   output logic foot_rst_n,
   output logic csr_rst_n,
   output logic csr_up
@@ -15,6 +17,7 @@ module mtc_reset_control (
   logic csr_sync_n;
   logic csr_core_sync_n;
   logic core_n;
+  logic slice_stage_n;
 
   mtc_sync2 u_core_sync (
     .clk     (clk_core),
@@ -45,11 +48,12 @@ module mtc_reset_control (
 
   // core reset pipeline. The mid station and the head add one register each, and the
   // foot and the lower slices take delayed copies, so every station and slice of the
-  // spine leaves reset on the same edge.
+  // spine leaves reset on the same edge. Each slice has its own copy of the last register.
   always_ff @(posedge clk_core) begin
     mid_rst_n <= core_n;
-    slice_rst_n <= mid_rst_n;
-    foot_rst_n <= slice_rst_n;
+    slice_stage_n <= mid_rst_n;
+    slice_rst_n <= {SLICES{mid_rst_n}};
+    foot_rst_n <= slice_stage_n;
   end
 
 endmodule

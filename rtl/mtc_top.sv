@@ -48,27 +48,35 @@ module mtc_top
 
   localparam int UPPER = NUM_SLICES / 2;
   localparam int LOWER = NUM_SLICES - UPPER;
+  localparam int PAIRS = NUM_SLICES / 2;
+  localparam int LANE_COPIES = PAIRS + 1;
+  localparam int MID_FILL = NUM_SLICES - 2;
+  localparam int FILL_COPIES = MID_FILL / 2;
   localparam int RETURN_W = 1 + RAY_W + DATA_W;
   localparam int EVENTS = 7;
   localparam int EVENT_W = $clog2(UPPER + 1);
 
   // spine wiring
   logic                               mid_rst_n;
-  logic                               upper_rst_n;
-  logic                               lower_rst_n;
+  logic                               head_rst_n;
+  logic [UPPER-1:0]                   upper_rst_n;
+  logic [LOWER-1:0]                   lower_rst_n;
   logic [NUM_SLICES-1:0][PORTS-1:0]   head_lane_valid;
-  logic [PORTS-1:0][KEY_W-1:0]        head_lane_hash;
-  logic [PORTS-1:0][RAY_W-1:0]        head_lane_tag;
+  logic [1:0][PORTS-1:0][KEY_W-1:0]   head_lane_hash;
+  logic [1:0][PORTS-1:0][RAY_W-1:0]   head_lane_tag;
+  logic [PORTS-1:0][UPPER:0]          return_select;
   logic [PORTS-1:0]                   mid_return_valid;
   logic [PORTS-1:0][RETURN_W-1:0]     mid_return_payload;
   logic [LOWER-1:0]                   lower_lkp_credit_q;
   logic [NUM_SLICES-1:0]              foot_fil_valid;
   logic [KEY_W-1:0]                   foot_fil_hash;
   logic [DATA_W-1:0]                  foot_fil_data;
-  logic [UPPER-1:0]                   upper_fil_valid;
-  logic [KEY_W-1:0]                   upper_fil_hash;
-  logic [DATA_W-1:0]                  upper_fil_data;
-  logic [UPPER-1:0]                   upper_fil_credit_q;
+  logic [KEY_W-1:0]                   relay_fil_hash;
+  logic [DATA_W-1:0]                  relay_fil_data;
+  logic [MID_FILL-1:0]                mid_fil_valid;
+  logic [FILL_COPIES-1:0][KEY_W-1:0]  mid_fil_hash;
+  logic [FILL_COPIES-1:0][DATA_W-1:0] mid_fil_data;
+  logic [MID_FILL-1:0]                mid_fil_credit_q;
   logic [UPPER-1:0]                   upper_mis_req_q;
   logic [NUM_SLICES-1:0]              foot_mis_grant;
   logic [UPPER-1:0]                   upper_mis_grant;
@@ -77,8 +85,8 @@ module mtc_top
   logic [EVENTS-1:0][EVENT_W-1:0]     upper_event_count;
   logic                               upper_busy_q;
   logic                               upper_armed_q;
-  logic                               foot_invalidate;
-  logic                               foot_inject;
+  logic [LOWER:0]                     foot_invalidate;
+  logic [LOWER:0]                     foot_inject;
   logic                               foot_hold;
   logic                               upper_invalidate;
   logic                               upper_inject;
@@ -95,8 +103,8 @@ module mtc_top
 
   // slice wiring
   logic [NUM_SLICES-1:0][PORTS-1:0]   lkp_valid;
-  logic [PORTS-1:0][KEY_W-1:0]        lkp_hash;
-  logic [PORTS-1:0][RAY_W-1:0]        lkp_tag;
+  logic [LANE_COPIES-1:0][PORTS-1:0][KEY_W-1:0] lkp_hash;
+  logic [LANE_COPIES-1:0][PORTS-1:0][RAY_W-1:0] lkp_tag;
   logic [NUM_SLICES-1:0]              lkp_credit;
   logic [NUM_SLICES-1:0][PORTS-1:0]   ret_req;
   logic [NUM_SLICES-1:0][PORTS-1:0]   ret_grant;
@@ -120,7 +128,7 @@ module mtc_top
   ) u_head (
     .clk_core          (clk_core),
     .scan_en           (scan_en),
-    .rst_in_n          (upper_rst_n),
+    .rst_in_n          (head_rst_n),
     .hold_in           (head_hold),
     .req_valid         (req_valid),
     .req_ready         (req_ready),
@@ -139,6 +147,7 @@ module mtc_top
     .upper_ret_hit     (ret_hit[UPPER-1:0]),
     .upper_ret_tag     (ret_tag[UPPER-1:0]),
     .upper_ret_data    (ret_data[UPPER-1:0]),
+    .return_select     (return_select),
     .mid_return_valid  (mid_return_valid),
     .mid_return_payload(mid_return_payload),
     .idle              (head_idle),
@@ -156,7 +165,8 @@ module mtc_top
     .clk_core          (clk_core),
     .scan_en           (scan_en),
     .rst_in_n          (mid_rst_n),
-    .rst_out_n         (upper_rst_n),
+    .slice_rst_n       (upper_rst_n),
+    .head_rst_n        (head_rst_n),
     .head_lane_valid   (head_lane_valid),
     .head_lane_hash    (head_lane_hash),
     .head_lane_tag     (head_lane_tag),
@@ -165,6 +175,7 @@ module mtc_top
     .lkp_tag           (lkp_tag),
     .ret_req           (ret_req),
     .ret_grant         (ret_grant),
+    .head_select       (return_select),
     .lower_ret_valid   (ret_valid[NUM_SLICES-1:UPPER]),
     .lower_ret_hit     (ret_hit[NUM_SLICES-1:UPPER]),
     .lower_ret_tag     (ret_tag[NUM_SLICES-1:UPPER]),
@@ -173,14 +184,14 @@ module mtc_top
     .return_payload    (mid_return_payload),
     .lower_lkp_credit  (lkp_credit[NUM_SLICES-1:UPPER]),
     .lower_lkp_credit_q(lower_lkp_credit_q),
-    .foot_fil_valid    (foot_fil_valid[UPPER-1:0]),
-    .foot_fil_hash     (foot_fil_hash),
-    .foot_fil_data     (foot_fil_data),
-    .upper_fil_valid   (upper_fil_valid),
-    .upper_fil_hash    (upper_fil_hash),
-    .upper_fil_data    (upper_fil_data),
-    .upper_fil_credit  (fil_credit[UPPER-1:0]),
-    .upper_fil_credit_q(upper_fil_credit_q),
+    .foot_fil_valid    (foot_fil_valid[MID_FILL-1:0]),
+    .foot_fil_hash     (relay_fil_hash),
+    .foot_fil_data     (relay_fil_data),
+    .fil_valid         (mid_fil_valid),
+    .fil_hash          (mid_fil_hash),
+    .fil_data          (mid_fil_data),
+    .fil_credit        (fil_credit[MID_FILL-1:0]),
+    .fil_credit_q      (mid_fil_credit_q),
     .upper_mis_req     (mis_req[UPPER-1:0]),
     .upper_mis_req_q   (upper_mis_req_q),
     .foot_mis_grant    (foot_mis_grant[UPPER-1:0]),
@@ -195,8 +206,8 @@ module mtc_top
     .upper_armed       (cfg_armed[UPPER-1:0]),
     .upper_busy_q      (upper_busy_q),
     .upper_armed_q     (upper_armed_q),
-    .foot_invalidate   (foot_invalidate),
-    .foot_inject       (foot_inject),
+    .foot_invalidate   (foot_invalidate[LOWER]),
+    .foot_inject       (foot_inject[LOWER]),
     .foot_hold         (foot_hold),
     .upper_invalidate  (upper_invalidate),
     .upper_inject      (upper_inject),
@@ -244,8 +255,10 @@ module mtc_top
     .fil_valid        (foot_fil_valid),
     .fil_hash         (foot_fil_hash),
     .fil_data         (foot_fil_data),
-    .lower_fil_credit (fil_credit[NUM_SLICES-1:UPPER]),
-    .upper_fil_credit (upper_fil_credit_q),
+    .mid_fil_hash     (relay_fil_hash),
+    .mid_fil_data     (relay_fil_data),
+    .foot_fil_credit  (fil_credit[NUM_SLICES-1:MID_FILL]),
+    .mid_fil_credit   (mid_fil_credit_q),
     .lower_mis_req    (mis_req[NUM_SLICES-1:UPPER]),
     .upper_mis_req    (upper_mis_req_q),
     .mis_grant        (foot_mis_grant),
@@ -269,6 +282,11 @@ module mtc_top
     .bvh_out_data     (bvh_foot_data)
   );
 
+  // request lane copies of the mid station: one per pair, and one per slice of the last pair
+  function automatic int lane_copy(input int slice);
+    return slice < NUM_SLICES - 2 ? slice / 2 : slice - NUM_SLICES + 1 + PAIRS;
+  endfunction
+
   // events split by half
   for (genvar e = 0; e < EVENTS; e++) begin : gen_event
     assign upper_event[e] = slice_event[e][UPPER-1:0];
@@ -286,29 +304,34 @@ module mtc_top
     logic              cfg_inject;
 
     if (k < UPPER) begin : gen_upper
-      assign rst_n = upper_rst_n;
-      assign fil_valid = upper_fil_valid[k];
-      assign fil_hash = upper_fil_hash;
-      assign fil_data = upper_fil_data;
+      assign rst_n = upper_rst_n[k];
       assign mis_grant = upper_mis_grant[k];
       assign cfg_invalidate = upper_invalidate;
       assign cfg_inject = upper_inject;
     end else begin : gen_lower
-      assign rst_n = lower_rst_n;
+      assign rst_n = lower_rst_n[k-UPPER];
+      assign mis_grant = foot_mis_grant[k];
+      assign cfg_invalidate = foot_invalidate[k-UPPER];
+      assign cfg_inject = foot_inject[k-UPPER];
+    end
+
+    // fills from the mid station but for the last pair, which the foot feeds
+    if (k < MID_FILL) begin : gen_mid_fill
+      assign fil_valid = mid_fil_valid[k];
+      assign fil_hash = mid_fil_hash[k/2];
+      assign fil_data = mid_fil_data[k/2];
+    end else begin : gen_foot_fill
       assign fil_valid = foot_fil_valid[k];
       assign fil_hash = foot_fil_hash;
       assign fil_data = foot_fil_data;
-      assign mis_grant = foot_mis_grant[k];
-      assign cfg_invalidate = foot_invalidate;
-      assign cfg_inject = foot_inject;
     end
 
     mtc_slice u_slice (
       .clk_core      (clk_core),
       .rst_core_n    (rst_n),
       .lkp_valid     (lkp_valid[k]),
-      .lkp_hash      (lkp_hash),
-      .lkp_tag       (lkp_tag),
+      .lkp_hash      (lkp_hash[lane_copy(k)]),
+      .lkp_tag       (lkp_tag[lane_copy(k)]),
       .lkp_credit    (lkp_credit[k]),
       .ret_req       (ret_req[k]),
       .ret_grant     (ret_grant[k]),
