@@ -143,3 +143,15 @@ first placement. A bench run is named by its plusarg
        unchanged at 10 cycles.
      - placed timing of the top at SS in the runs table; every bench run, the
        four-slice throughput script
+   * - S5
+     - minor, open
+     - Found by the bench while testing the abandoned-request rule: with
+       ``clk_core`` slowed to the speed of ``clk_csr`` (15 to 25 ns, or 100 MHz
+       with a one-cycle ``rst_csr_n`` pulse), the core side can miss the
+       request's low phase between an abandoned access and the next one, and the
+       next access is acknowledged with the abandoned read's data. At 1.50 GHz,
+       and at 100 MHz with a reset of two ``clk_csr`` cycles, it passes.
+     - None yet. ``clk_core`` runs only at 1.50 GHz in functional use; scan shift
+       exercises no register access.
+     - ``test=reset_csr`` covers the passing conditions; the failing ones are
+       not in the bench

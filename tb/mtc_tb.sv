@@ -328,6 +328,8 @@ module mtc_tb;
   bit previous_miss_stalled = 0;
   logic [KEY_W-1:0] previous_miss_key;
   int fill_ready_low_cycles = 0;
+  bit miss_log_on = 0;
+  int miss_log [$];
 
   // traffic
   bit traffic_on = 0;
@@ -691,6 +693,9 @@ module mtc_tb;
     end
     miss_open[miss_key] = 1;
     miss_cycle[miss_key] = cycle;
+    if (miss_log_on) begin
+      miss_log.push_back(slice_of(miss_key));
+    end
     begin
       fill_t item;
       item.key = miss_key;
@@ -897,6 +902,11 @@ module mtc_tb;
   logic csr_drive_write = 1'b0;
   logic [7:0] csr_drive_addr = '0;
   logic [31:0] csr_drive_data = '0;
+  int csr_abandon_after = -1;
+  bit csr_core_slow = 0;
+  logic csr_idle_write = 1'b0;
+  logic [7:0] csr_idle_addr = '0;
+  logic [31:0] csr_idle_data = '0;
 
   always @(posedge clk_csr) begin
     logic next_req;
@@ -928,7 +938,7 @@ module mtc_tb;
         csr_result[csr_completed] = csr_rdata;
         csr_ack_time[csr_completed] = $realtime;
         csr_abandoned[csr_completed] = 0;
-        if (!csr_current.slow && csr_start_time > core_rise_time + 40.0 && core_port) begin
+        if (!csr_current.slow && !csr_core_slow && csr_start_time > core_rise_time + 40.0 && core_port) begin
           if (length < 4 || length > 6) begin
             fail($sformatf("register access took %0d clk_csr cycles, expected 4 to 6", length));
           end
@@ -936,9 +946,16 @@ module mtc_tb;
         csr_completed++;
         void'(csr_queue.pop_front());
         csr_active = 0;
+        csr_abandon_after = -1;
       end
     end
     csr_previous_ack = csr_ack === 1'b1;
+
+    // a test may abandon the access by a port reset a set number of cycles after it starts
+    if (csr_active && csr_abandon_after >= 0 && csr_cycle == csr_start + csr_abandon_after) begin
+      csr_low_left = 2;
+      csr_abandon_after = -1;
+    end
 
     // reset port, which also makes the requester abandon its access
     if (csr_low_left > 0) begin
@@ -971,9 +988,9 @@ module mtc_tb;
     end
 
     next_req = csr_active;
-    next_write = csr_active ? csr_current.write : 1'b0;
-    next_addr = csr_active ? csr_current.addr : '0;
-    next_data = csr_active ? csr_current.data : '0;
+    next_write = csr_active ? csr_current.write : csr_idle_write;
+    next_addr = csr_active ? csr_current.addr : csr_idle_addr;
+    next_data = csr_active ? csr_current.data : csr_idle_data;
     csr_drive_reset = csr_port;
     csr_drive_req = next_req;
     csr_drive_write = next_write;
@@ -1177,6 +1194,11 @@ module mtc_tb;
     measuring = 1;
     core_wait(window);
     measuring = 0;
+
+    // run on until the lookup and return counters pass 16 bits
+    while (seen_lookups < 66000 && cycle < watchdog_cycles - 5000) begin
+      core_wait(100);
+    end
     stop_traffic();
     rate = window_lookups * 1000 / window;
     $display("FIGURE lookups_per_kcycle %0d", rate);
@@ -1228,7 +1250,100 @@ module mtc_tb;
     if (seen_returns != first + PORTS * slices) begin
       fail("all ports to all slices: returns missing");
     end
+
+    for (int slice = 0; slice < slices; slice++) begin
+      hammer_slice(slice, keys[0][slice]);
+    end
     check_counters("latency");
+  endtask
+
+  // four ports on one idle slice: its 16 request credits and the two places of each port buffer
+  // let the first 24 lookups in at four a cycle
+  localparam int SLICE_CREDITS = 16;
+  localparam int PORT_BUFFER = 2;
+  localparam int HAMMER = 12;
+
+  task automatic hammer_slice(input int slice, input logic [KEY_W-1:0] key);
+    int unsigned first;
+    int unsigned limit;
+    int burst_cycles;
+    first = seen_lookups;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < HAMMER; index++) begin
+        send(port, key, EXPECT_HIT, 1'b0);
+      end
+    end
+    limit = cycle + 20;
+    while (seen_lookups == first && cycle < limit) begin
+      @(negedge clk_core);
+    end
+    burst_cycles = (SLICE_CREDITS + PORTS * PORT_BUFFER) / PORTS;
+    for (int step = 1; step < burst_cycles; step++) begin
+      @(negedge clk_core);
+    end
+    if (seen_lookups != first + PORTS * burst_cycles) begin
+      fail($sformatf("four ports on idle slice %0d: %0d lookups taken in the first %0d cycles, expected %0d",
+                     slice, seen_lookups - first, burst_cycles, PORTS * burst_cycles));
+    end
+    wait_quiet("four ports on one slice");
+  endtask
+
+  // victim choice against a model: the lowest invalid way, else a 3-bit tree whose nodes point away
+  // from the half and the way used last (bit 0 the half, bit 1 ways 0 and 1, bit 2 ways 2 and 3)
+  task automatic replacement_run(input int slice, input int random_lookups);
+    logic [KEY_W-1:0] pool [6];
+    logic [KEY_W-1:0] way_key [WAYS];
+    bit way_valid [WAYS];
+    logic [2:0] tree;
+    int order [$];
+    int set;
+
+    set = random_below(SETS);
+    foreach (pool[index]) begin
+      pool[index] = fresh_key(slice, set);
+    end
+    foreach (way_valid[way]) begin
+      way_valid[way] = 0;
+    end
+    tree = '0;
+
+    // ways 0 to 3 filled, 0 and 1 used again, so the next miss takes way 2
+    order = '{0, 1, 2, 3, 0, 1, 4, 3, 2, 5};
+    for (int index = 0; index < random_lookups; index++) begin
+      order.push_back(random_below(6));
+    end
+
+    foreach (order[step]) begin
+      logic [KEY_W-1:0] key;
+      int way;
+      key = pool[order[step]];
+      way = -1;
+      for (int candidate = 0; candidate < WAYS; candidate++) begin
+        if (way_valid[candidate] && way_key[candidate] == key) begin
+          way = candidate;
+        end
+      end
+      lookup_one(step % PORTS, key, way >= 0 ? EXPECT_HIT : EXPECT_MISS,
+                 $sformatf("replacement in slice %0d set %0d, step %0d", slice, set, step));
+      if (way < 0) begin
+        for (int candidate = WAYS - 1; candidate >= 0; candidate--) begin
+          if (!way_valid[candidate]) begin
+            way = candidate;
+          end
+        end
+        if (way < 0) begin
+          way = tree[0] ? 2 + int'(tree[2]) : int'(tree[1]);
+        end
+        way_key[way] = key;
+        way_valid[way] = 1;
+      end
+      tree[0] = way < 2;
+      if (way < 2) begin
+        tree[1] = way == 0;
+      end else begin
+        tree[2] = way == 2;
+      end
+    end
   endtask
 
   task automatic test_refill();
@@ -1265,6 +1380,11 @@ module mtc_tb;
     end
     lookup_one(2, target, EXPECT_HIT, "refill new data");
     check_counters("refill");
+
+    for (int slice = 0; slice < slices; slice++) begin
+      replacement_run(slice, 12);
+    end
+    check_counters("replacement");
   endtask
 
   // the next line written in every slice carries a wrong parity bit
@@ -1499,6 +1619,8 @@ module mtc_tb;
 
 
   task automatic test_backpressure();
+    int pairs [$];
+
     replay_rule = REPLAYS_FREE;
     decoder_shuffle = 1;
     bvh_on = 1;
@@ -1522,6 +1644,43 @@ module mtc_tb;
       fail("twelve fills for one slice never held fill_ready low");
     end
     check_counters("back-pressure");
+
+    // two slices of one half of the spine, with misses waiting from the same cycle, send them in turn
+    if (slices == 8) begin
+      pairs = '{0, 1, 2, 3, 0, 2, 1, 3, 4, 5, 6, 7, 4, 6, 5, 7};
+    end else begin
+      pairs = '{0, 1, 2, 3};
+    end
+    for (int pair = 0; pair < pairs.size() / 2; pair++) begin
+      int chosen [2];
+      int left [2];
+      chosen[0] = pairs[2 * pair];
+      chosen[1] = pairs[2 * pair + 1];
+      miss_log.delete();
+      miss_log_on = 1;
+      for (int index = 0; index < MISS_ENTRIES; index++) begin
+        send(index % 2, fresh_key(chosen[0], index), EXPECT_MISS, 1'b0);
+        send(2 + index % 2, fresh_key(chosen[1], index), EXPECT_MISS, 1'b0);
+      end
+      wait_quiet("misses of two slices");
+      miss_log_on = 0;
+      left = '{MISS_ENTRIES, MISS_ENTRIES};
+      foreach (miss_log[index]) begin
+        int side;
+        side = miss_log[index] == chosen[0] ? 0 : 1;
+        if (miss_log[index] != chosen[side]) begin
+          fail($sformatf("miss from slice %0d, expected only slices %0d and %0d", miss_log[index], chosen[0], chosen[1]));
+          break;
+        end
+        if (index > 0 && miss_log[index - 1] == miss_log[index] && left[1 - side] > 0) begin
+          fail($sformatf("slice %0d sent two misses in a row while slice %0d had %0d waiting",
+                         chosen[side], chosen[1 - side], left[1 - side]));
+          break;
+        end
+        left[side]--;
+      end
+    end
+    check_counters("misses in turn");
   endtask
 
   task automatic test_invalidate();
@@ -1697,6 +1856,7 @@ module mtc_tb;
     int id;
     int id_after;
     int unsigned lookups_before;
+    real period_fast;
 
     // reset in the middle of a read, with traffic running
     replay_rule = REPLAYS_FREE;
@@ -1776,6 +1936,56 @@ module mtc_tb;
       lookup_one((delay + 1) % PORTS, resident, EXPECT_ANY, "after an abandoned invalidate");
     end
     check_counters("abandoned invalidates");
+
+    // clk_core at its shift rate of 100 MHz widens the windows in which an abandoned access
+    // meets the next one
+    period_fast = period_ns;
+    period_ns = 10.0;
+    csr_core_slow = 1;
+    csr_start_delay = 1;
+    core_wait(4);
+
+    // The requester abandons an access that has no effect and then drives a CLEAR to CTRL with
+    // csr_req low. Each access differs from that CLEAR in one field.
+    csr_idle_write = 1'b1;
+    csr_idle_addr = ADDR_CTRL;
+    csr_idle_data = CTRL_CLEAR;
+    for (int field = 0; field < 3; field++) begin
+      for (int delay = 1; delay <= 5; delay++) begin
+        case (field)
+          0: id = csr_post(1'b1, ADDR_ID, CTRL_CLEAR, 1'b1);
+          1: id = csr_post(1'b0, ADDR_CTRL, CTRL_CLEAR, 1'b1);
+          default: id = csr_post(1'b1, ADDR_CTRL, '0, 1'b1);
+        endcase
+        csr_abandon_after = delay;
+        csr_collect(id, data);
+        csr_expect(ADDR_LOOKUPS, seen_lookups,
+                   $sformatf("LOOKUPS after access %0d abandoned %0d cycles in", field, delay));
+      end
+    end
+    csr_idle_write = 1'b0;
+    csr_idle_addr = '0;
+    csr_idle_data = '0;
+
+    // an idle invalidate abandoned at each point of its course, and a read right after the reset
+    for (int delay = 1; delay <= 30; delay++) begin
+      lookup_one(delay % PORTS, resident, EXPECT_ANY, "before an abandoned invalidate");
+      id = csr_post(1'b1, ADDR_CTRL, CTRL_INVALIDATE, 1'b1);
+      csr_abandon_after = delay;
+      csr_collect(id, data);
+      lookups_before = seen_lookups;
+      id = csr_post(1'b0, ADDR_LOOKUPS, '0, 1'b1);
+      csr_collect(id, data);
+      if (data !== lookups_before) begin
+        fail($sformatf("read after an invalidate abandoned %0d cycles in returned %h, expected LOOKUPS %0d",
+                       delay, data, lookups_before));
+      end
+    end
+    period_ns = period_fast;
+    csr_core_slow = 0;
+    csr_start_delay = 3;
+    core_wait(4);
+    check_counters("slow core clock");
   endtask
 
   task automatic test_bvh();
