@@ -1263,6 +1263,10 @@ module mtc_tb;
   localparam int PORT_BUFFER = 2;
   localparam int HAMMER = 12;
 
+  // cycles beyond one return a cycle that a port may take to return a burst of forwarded rays,
+  // about twice what the fills and the slices' pipelines add
+  localparam int RETURN_SLACK = 80;
+
   task automatic hammer_slice(input int slice, input logic [KEY_W-1:0] key);
     int unsigned first;
     int unsigned limit;
@@ -1489,6 +1493,43 @@ module mtc_tb;
       fail($sformatf("full miss table: %0d misses in all, expected %0d", seen_misses - misses_before, MISS_ENTRIES + 1));
     end
     check_counters("full miss table");
+
+    // Four rays of port 0 wait on one key in every slice and on two more keys in slice 1, and the
+    // fills release them together. Every ray must come back soon after, although port 0 returns
+    // at most one a cycle. Meanwhile the other ports hit in slice 1, whose return queue the rays
+    // of port 0 fill, so its input queue fills up behind them.
+    resident = fresh_key(1 % slices, 0);
+    lookup_one(1, resident, EXPECT_MISS, "rays on port 0, resident");
+    decoder_hold = 1;
+    misses_before = seen_misses;
+    for (int index = 0; index < slices + 2; index++) begin
+      key = fresh_key(index < slices ? index : 1 % slices, 1 + index);
+      for (int ray = 0; ray < PORTS; ray++) begin
+        send(0, key, EXPECT_MISS, 1'b0);
+      end
+    end
+    core_wait(PORTS * (slices + 2) + 40);
+    if (seen_misses != misses_before + slices + 2) begin
+      fail($sformatf("rays on port 0: %0d misses for %0d keys", seen_misses - misses_before, slices + 2));
+    end
+    returns_before = seen_returns;
+    sent_at = cycle;
+    decoder_hold = 0;
+    for (int port = 1; port < PORTS; port++) begin
+      for (int index = 0; index < HAMMER; index++) begin
+        send(port, resident, EXPECT_HIT, 1'b0);
+      end
+    end
+    while (outstanding.num() > 0 && cycle < sent_at + PORTS * (slices + 2) + RETURN_SLACK) begin
+      @(negedge clk_core);
+    end
+    if (outstanding.num() > 0) begin
+      fail($sformatf("rays on port 0: %0d lookups open %0d cycles after the fills were released", outstanding.num(),
+                     PORTS * (slices + 2) + RETURN_SLACK));
+    end
+    $display("rays on port 0: %0d returns in %0d cycles", seen_returns - returns_before, cycle - sent_at);
+    wait_quiet("rays on port 0");
+    check_counters("rays on port 0");
   endtask
 
   // the cases where requests meet on one key or one set
