@@ -4,4 +4,5 @@ set ::flow_hooks(loaded) {
   set_opt_config -area_per_period 20 -close_reachable 1
 }
 
-set ::flow_options(cts) {-max_skew 35 -max_slew 55}
+# Clock latencies set on register pins before the tree are built as skew.
+set ::flow_options(cts) {-max_skew 50 -max_slew 55 -latency_as_skew}
