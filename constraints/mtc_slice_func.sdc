@@ -39,8 +39,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set slice_share 100
 set outside [expr {$period - $slice_share}]
-# The spine's registers and lanes deliver no input sooner than 50 ps after the
-# mean clock, which leaves the slice a hold window beside its setup share.
+# Hold share of the spine. Its lane register launches at the mean clock
+# arrival, and at the fast corner its clock to output is at least 30 ps (the
+# x1 SLVT scan flop at its least load, 24 ps, and the inverter behind QN).
+# The lane wire and repeater to the slice pin add at least 20 ps, so no input
+# changes sooner than 50 ps after the mean.
 set spine_hold 50
 
 # reset from the spine's reset pipeline

@@ -190,19 +190,32 @@ proc flow_port_registers {} {
   return [lsort -unique $found]
 }
 
-# Moves each port's registers next to its pin, one step inwards for each cell
-# of the chain, ahead of legalization. Ports matching skip are left alone, and
-# a cell shared by two ports stays with the first.
-proc flow_snap_port_registers {{skip {}} {step 1.5}} {
+# Moves each port's chain next to its pin, cell after cell inwards, ahead of
+# legalization. Successive pins along the edge take turns over lanes that
+# start lane_width microns apart, so that pins closer than a cell's width do
+# not pile their cells onto one spot. Ports matching skip are left alone,
+# and a cell shared by two ports stays with the first.
+proc flow_snap_port_registers {{skip {}} {lanes 1} {lane_width 2.5}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set moved 0
   set ::flow_snapped {}
   set done [dict create]
+  set pins {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[lsearch -exact [lmap pattern $skip { string match $pattern $name }] 1] >= 0} continue
+    lassign [$bterm getFirstPinLocation] placed x y
+    if {!$placed} continue
+    set gaps [list [expr {$x - [$core xMin]}] [expr {[$core xMax] - $x}] \
+      [expr {$y - [$core yMin]}] [expr {[$core yMax] - $y}]]
+    set edge [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+    lappend pins [list $bterm $edge [expr {$edge < 2 ? $y : $x}] $x $y]
+  }
+  set rank [dict create]
+  foreach pin [lsort -integer -index 1 [lsort -real -index 2 $pins]] {
+    lassign $pin bterm edge along x y
     set chain {}
     foreach inst [flow_port_chain $bterm] {
       if {![dict exists $done $inst]} {
@@ -211,23 +224,24 @@ proc flow_snap_port_registers {{skip {}} {step 1.5}} {
       }
     }
     if {![llength $chain]} continue
-    lassign [$bterm getFirstPinLocation] placed x y
-    if {!$placed} continue
-    set gaps [list [expr {$x - [$core xMin]}] [expr {[$core xMax] - $x}] \
-      [expr {$y - [$core yMin]}] [expr {[$core yMax] - $y}]]
-    set edge [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
-    set inward [lindex {{1 0} {-1 0} {0 1} {0 -1}} $edge]
-    set distance [expr {round(0.5 * $step * $dbu)}]
+    dict incr rank $edge
+    set lane [expr {([dict get $rank $edge] - 1) % $lanes}]
+    set depth [expr {round($lane * $lane_width * $dbu)}]
     foreach inst $chain {
-      set master [$inst getMaster]
-      set cx [expr {$x + [lindex $inward 0] * $distance - [$master getWidth] / 2}]
-      set cy [expr {$y + [lindex $inward 1] * $distance - [$master getHeight] / 2}]
-      set cx [expr {min(max($cx, [$core xMin]), [$core xMax] - [$master getWidth])}]
-      set cy [expr {min(max($cy, [$core yMin]), [$core yMax] - [$master getHeight])}]
-      $inst setLocation [expr {round($cx)}] [expr {round($cy)}]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      switch $edge {
+        0 { set lx [expr {$x + $depth}]; set ly [expr {$y - $height / 2}]; set step $width }
+        1 { set lx [expr {$x - $depth - $width}]; set ly [expr {$y - $height / 2}]; set step $width }
+        2 { set lx [expr {$x - $width / 2}]; set ly [expr {$y + $depth}]; set step $height }
+        3 { set lx [expr {$x - $width / 2}]; set ly [expr {$y - $depth - $height}]; set step $height }
+      }
+      set lx [expr {min(max($lx, [$core xMin]), [$core xMax] - $width)}]
+      set ly [expr {min(max($ly, [$core yMin]), [$core yMax] - $height)}]
+      $inst setLocation [expr {round($lx)}] [expr {round($ly)}]
       $inst setPlacementStatus PLACED
       lappend ::flow_snapped $inst
-      set distance [expr {$distance + round($step * $dbu)}]
+      set depth [expr {$depth + $step}]
       incr moved
     }
   }
@@ -267,18 +281,26 @@ proc flow_clock_report {stage} {
   close $out
 }
 
-# Moves the cells that drive output ports to another threshold flavour of the
-# same cell (SL for ASAP7's SLVT), ports matching skip aside.
-proc flow_port_flavour {flavour {skip {}}} {
+# Moves the registers of one direction's port chains to the scan flop named
+# by flop in another threshold flavour (SL for ASAP7's SLVT), and the other
+# cells of output chains to that flavour, ports matching skip aside.
+proc flow_port_cells {direction flop flavour {skip {}}} {
   set db [ord::get_db]
   set swapped 0
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
+    if {[$bterm getIoType] ne $direction} continue
     set name [$bterm getName]
     if {[lsearch -exact [lmap pattern $skip { string match $pattern $name }] 1] >= 0} continue
     foreach inst [flow_port_chain $bterm] {
       set master [[$inst getMaster] getName]
-      if {![regsub {_[A-Z]+$} $master _$flavour twin] || $twin eq $master} continue
+      if {![regexp {^(.*)_[A-Z]+$} $master -> base]} continue
+      if {[flow_is_register $inst]} {
+        regsub {^[^_]+} $base $flop base
+      } elseif {$direction ne "OUTPUT"} {
+        continue
+      }
+      set twin ${base}_$flavour
+      if {$twin eq $master} continue
       set twin_master [$db findMaster $twin]
       if {$twin_master ne "NULL"} {
         $inst swapMaster $twin_master
@@ -287,4 +309,24 @@ proc flow_port_flavour {flavour {skip {}}} {
     }
   }
   return $swapped
+}
+
+# Latency of every register and macro clock pin at each corner, early and
+# late, for the project's clock scripts.
+proc flow_clock_sinks {stage} {
+  set report [flow_path reports/${stage}_clock_sinks.tsv]
+  set out [open $report w]
+  puts $out "pin\tkind\tcorner\tearly_ps\tlate_ps"
+  set corners [lmap scene [sta::scenes] { $scene name }]
+  foreach pin [all_registers -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+    foreach corner $corners {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        puts $out [join [list [get_full_name $pin] $kind $corner $early $late] \t]
+      }
+    }
+  }
+  close $out
 }

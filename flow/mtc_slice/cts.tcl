@@ -9,6 +9,44 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_wire_rc -clock -layers {M5 M6}
 set block [ord::get_db_block]
 
+# clock gates
+# The gates of the wide registers set the depth of the whole tree, so they
+# take the strong SLVT cell, which keeps the tree about 30 ps shorter and
+# with it every port path's share of on-chip variation.
+set clock_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $clock_gate_master
+  }
+}
+detailed_placement
+
+# port registers, released for the tree builder, which reconnects their
+# clock pins
+set port_registers [lmap inst [flow_port_registers] {
+  if {![flow_is_register $inst]} continue
+  get_cells [$inst getName]
+}]
+unset_dont_touch $port_registers
+
+# early clock for the output registers
+# Output port registers are clocked ahead of the mean by output_clock_lead,
+# which the tree builds as skew and then drops from the constraints. Input
+# registers stay at the mean.
+set output_clock_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_* [$bterm getName]]} continue
+  foreach inst [flow_port_chain $bterm] {
+    if {[flow_is_register $inst]} {
+      lappend output_clock_pins [get_pins [$inst getName]/CLK]
+    }
+  }
+}
+if {$output_clock_lead > 0} {
+  set_clock_latency [expr {-$output_clock_lead}] $output_clock_pins
+}
+puts "output port registers led by $output_clock_lead ps: [llength $output_clock_pins]"
+
 # register tree, srams included
 # The tree builder balances the sram clock pins with the flops, which keeps
 # them within the 15 ps that they may run early. SLVT buffers keep the tree
@@ -16,6 +54,8 @@ set block [ord::get_db_block]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_size 24 -sink_clustering_max_diameter 30 {*}[flow_options cts]
+
+set_dont_touch $port_registers
 
 # port budgets against the built tree
 set_propagated_clock [all_clocks]
@@ -26,9 +66,12 @@ flow_report cts_built
 flow_save cts_built
 
 # setup, then hold with the delay cells
-# The HB delay cells are barred with the other small cells, but for hold they
-# give the delay of two or three buffers in one.
+# The port budgets are read again after setup repair, which resizes the
+# tree's gated branches, so that hold is judged from the mean clock as it
+# stands. The HB delay cells are barred with the other small cells, but for
+# hold they give the delay of two or three buffers in one.
 repair_timing -setup
+flow_read_sdc
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5
 detailed_placement

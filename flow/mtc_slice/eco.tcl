@@ -24,7 +24,11 @@ detailed_route -output_drc [flow_path reports/eco_drc.rpt] -bottom_routing_layer
   -top_routing_layer $max_layer
 filler_placement [flow_env FLOW_FILL_CELLS]
 check_placement
+global_connect
 
 flow_save eco
+write_verilog [flow_path eco.v]
 extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
 flow_report eco
+flow_clock_report eco
+flow_clock_sinks eco

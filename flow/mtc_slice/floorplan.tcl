@@ -116,9 +116,11 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 
 # boundary registers
 # Each port has at most 100 ps inside the slice, so the registers at the pins
-# and the inverters behind them are held in a strip along the inner edge.
-set strip_width [expr {$tag_x - $macro_halo - 0.5}]
+# and the inverters behind them are held in a strip along the inner edge. The
+# strip is kept for them alone, or other cells crowd them along the edge,
+# away from their pins.
 set strip [odb::dbRegion_create $block port_registers]
+$strip setRegionType EXCLUSIVE
 odb::dbBox_create $strip 0 0 [to_dbu $strip_width] [to_dbu $core_height]
 set group [odb::dbGroup_create $strip port_registers]
 set boundary [flow_port_registers]

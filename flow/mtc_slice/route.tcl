@@ -24,6 +24,13 @@ detailed_route -output_drc [flow_path reports/route_drc.rpt] -bottom_routing_lay
 filler_placement [flow_env FLOW_FILL_CELLS]
 check_placement
 
+# supplies of every cell added since the floorplan, the chain end buffers
+# among them
+global_connect
+
 flow_save routed
+write_verilog [flow_path routed.v]
 extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
 flow_report routed
+flow_clock_report routed
+flow_clock_sinks routed

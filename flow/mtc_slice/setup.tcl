@@ -5,15 +5,21 @@ set design mtc_slice
 set ::mtc_scan_free 1
 
 # outline and floorplan
-set slice_width [flow_env SLICE_WIDTH 156]
+set slice_width [flow_env SLICE_WIDTH 158]
 set slice_height [flow_env SLICE_HEIGHT 175]
 set macro_halo [flow_env SLICE_MACRO_HALO 2.0]
 set pin_channel [flow_env SLICE_PIN_CHANNEL 10.0]
-set tag_inset [flow_env SLICE_TAG_INSET 10.0]
+# The tag stack stands far enough in that the rows beside it, which carry
+# the middle of the pin strip, stay wider than the 15 um that get taps.
+set tag_inset [flow_env SLICE_TAG_INSET 17.5]
+set strip_width [flow_env SLICE_STRIP_WIDTH 7.5]
 set utilization 62
 
 # placement
 set place_density [flow_env SLICE_PLACE_DENSITY 0.55]
+
+# clock tree
+set output_clock_lead [flow_env SLICE_OUTPUT_CLOCK_LEAD 16]
 
 # scan
 set scan_chains 8

@@ -12,7 +12,7 @@ SLICE_NETLIST := $(SLICE_OUT)/synth/mtc_slice.v
 
 # outline, resized after the first synthesis so that both the placed and the
 # routed slice stay within two points of 62% utilization
-SLICE_WIDTH ?= 156
+SLICE_WIDTH ?= 158
 SLICE_HEIGHT ?= 175
 SLICE_PLACE_DENSITY ?= 0.55
 
@@ -136,3 +136,29 @@ slice-check-bad:
 	@echo "bad floorplan rejected on every rule"
 
 slice-all: slice-place slice-views slice-check
+
+# targets that sign-off does not measure, on the final layout
+# The slice's share of the 650 ps insertion limit is what the plan leaves
+# after its 340 ps from the clock port to the slice pin.
+SLICE_MAX_LATENCY ?= 310
+SLICE_TARGETS = python3 scripts/check_targets.py $(foreach lef,$(ASAP7_LEFS),--lef $(lef)) \
+  --utilization 62 --tolerance 2 --max-hold-share 7 --max-slvt 35 --max-latency $(SLICE_MAX_LATENCY) --max-skew 60
+SLICE_BAD_TARGETS := utilization 'hold buffers' 'slvt share' 'clock latency SS' 'clock skew SS' 'clock skew FF'
+
+.PHONY: slice-scripts slice-scripts-bad
+
+slice-scripts: $(SLICE_OUT)/final.def
+	$(SLICE_TARGETS) --clock-sinks $(SLICE_OUT)/reports/$(SLICE_FINAL_STAGE)_clock_sinks.tsv $(SLICE_OUT)/final.def \
+	  | tee $(SLICE_OUT)/reports/targets.txt; exit $${PIPESTATUS[0]}
+
+slice-scripts-bad:
+	@mkdir -p $(SLICE_OUT)
+	@if $(SLICE_TARGETS) --clock-sinks tests/cases/slice_bad_clock_sinks.tsv tests/cases/slice_bad_targets.def \
+	  > $(SLICE_OUT)/targets_bad.txt; then echo "targets passed a bad layout"; exit 1; fi
+	@for rule in $(SLICE_BAD_TARGETS); do \
+	  grep -q "^FAIL $$rule:" $(SLICE_OUT)/targets_bad.txt || { echo "rule not caught: $$rule"; exit 1; }; \
+	done
+	@echo "bad layout rejected on every target"
+
+# equivalence of the final netlist with the rtl
+-include $(TOOLS_DIR)/slice_equiv.mk
