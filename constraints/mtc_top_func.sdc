@@ -80,13 +80,13 @@ for {set bit 0} {$bit < $csr_chain} {incr bit} {
   lappend core_scan_in [get_ports "scan_in\[$bit\]"]
   lappend core_scan_out [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -max 333 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 333 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$csr -max 0 [get_ports "scan_in\[$csr_chain\]"]
+set_input_delay {*}$csr -max 333 [get_ports "scan_in\[$csr_chain\]"]
 set_input_delay {*}$csr -min 0 [get_ports "scan_in\[$csr_chain\]"]
-set_output_delay {*}$csr -max 0 [get_ports "scan_out\[$csr_chain\]"]
+set_output_delay {*}$csr -max 333 [get_ports "scan_out\[$csr_chain\]"]
 set_output_delay {*}$csr -min 0 [get_ports "scan_out\[$csr_chain\]"]
 # The chains move only while scan_en is high, at the 100 MHz shift clock,
 # which is 15 core periods. The setup check is moved out by that much.

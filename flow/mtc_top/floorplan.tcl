@@ -73,7 +73,7 @@ dict for {index name} $slices {
     set x [snap [expr {$die_width - $edge_channel - $slice_width}] $site_width]
     set orient R0
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
   [$block findInst $name] setPlacementStatus FIRM
 }
 set spine_left [expr {$edge_channel + $slice_width + $macro_halo}]

@@ -6,10 +6,12 @@ set ::mtc_scan_free 1
 
 # outline and floorplan
 # The die follows from the slice abstract unless TOP_WIDTH and TOP_HEIGHT are
-# given: 392 x 795 um for slices of 120 x 175 um.
+# given: 548 x 795 um for slices of 158 x 175 um. The spine is 210 um wide,
+# because at 130 and 170 um the global routes overflowed at its mouth under
+# the head strip by 52,000 and 28,000 tracks.
 set die_width [flow_env TOP_WIDTH]
 set die_height [flow_env TOP_HEIGHT]
-set spine_width [flow_env TOP_SPINE_WIDTH 130]
+set spine_width [flow_env TOP_SPINE_WIDTH 210]
 set macro_halo [flow_env TOP_SLICE_HALO 5.0]
 set head_height [flow_env TOP_HEAD_HEIGHT 40]
 set foot_height [flow_env TOP_FOOT_HEIGHT 25]

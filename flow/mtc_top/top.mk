@@ -1,5 +1,5 @@
 TOP_DIR := flow/mtc_top
-TOP_OUT := build/mtc_top
+TOP_OUT ?= build/mtc_top
 TOP_RTL ?= rtl/mtc_top.sv
 TOP_SOURCES = rtl/mtc_pkg.sv \
   $(filter-out rtl/mtc_pkg.sv rtl/mtc_slice%.sv rtl/mtc_sram_%.sv $(TOP_RTL),$(wildcard rtl/*.sv)) $(TOP_RTL)
@@ -8,13 +8,16 @@ TOP_SHIFT_SDC := constraints/mtc_top_shift.sdc
 TOP_NETLIST := $(TOP_OUT)/synth/mtc_top.v
 
 # the slice as a hardened block, by its abstract and slow-corner view
-TOP_SLICE_LEF ?= $(SLICE_OUT)/views/mtc_slice.lef
-TOP_SLICE_LIB ?= $(SLICE_OUT)/views/mtc_slice_SS.lib
+TOP_SLICE_VIEWS ?= $(SLICE_OUT)/views
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/mtc_slice.lef
+TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/mtc_slice_SS.lib
+TOP_SLICE_LIB_FF ?= $(TOP_SLICE_VIEWS)/mtc_slice_FF.lib
+TOP_SLICE_GDS ?= $(SLICE_OUT)/final.gds
 
 # outline: from the slice abstract unless given
 TOP_WIDTH ?=
 TOP_HEIGHT ?=
-TOP_SPINE_WIDTH ?= 130
+TOP_SPINE_WIDTH ?= 210
 TOP_HEAD_HEIGHT ?= 40
 TOP_FOOT_HEIGHT ?= 25
 TOP_MID_HEIGHT ?= 90
@@ -22,16 +25,23 @@ TOP_FOOT_REACH ?= 30
 TOP_PLACE_DENSITY ?= 0.45
 TOP_REGISTER_PADDING ?= 2
 TOP_REPAIR_PERIODS ?= 950 800
+TOP_TRUNK_STEP ?= 90
+TOP_ROUTE_ADJUST ?= 0
+TOP_ROUTE_TIME ?=
 
 TOP_SETTINGS = TOP_WIDTH=$(TOP_WIDTH) TOP_HEIGHT=$(TOP_HEIGHT) TOP_SPINE_WIDTH=$(TOP_SPINE_WIDTH) \
   TOP_HEAD_HEIGHT=$(TOP_HEAD_HEIGHT) TOP_FOOT_HEIGHT=$(TOP_FOOT_HEIGHT) \
   TOP_MID_HEIGHT=$(TOP_MID_HEIGHT) TOP_FOOT_REACH=$(TOP_FOOT_REACH) \
   TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_REGISTER_PADDING=$(TOP_REGISTER_PADDING) \
   TOP_REPAIR_PERIODS="$(TOP_REPAIR_PERIODS)"
+TOP_CTS_SETTINGS = TOP_TRUNK_STEP=$(TOP_TRUNK_STEP)
+TOP_ROUTE_SETTINGS = TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) TOP_ROUTE_TIME=$(TOP_ROUTE_TIME)
 TOP_ENV = FLOW_OUT=$(TOP_OUT) FLOW_PLATFORM=$(ASAP7_DIR) FLOW_SDC=$(TOP_SDC) \
   FLOW_LEFS="$(ASAP7_LEFS) $(TOP_SLICE_LEF)" FLOW_LIBS_SS="$(ASAP7_LIBS_SS) $(TOP_SLICE_LIB)" \
   FLOW_DONT_USE="$(ASAP7_DONT_USE)" FLOW_TAP_CELL=TAPCELL_ASAP7_75t_R \
-  TOP_NETLIST=$(TOP_NETLIST) $(TOP_SETTINGS)
+  FLOW_LIBS_FF="$(ASAP7_LIBS_FF) $(TOP_SLICE_LIB_FF)" FLOW_HOOKS=$(PNR_HOOKS) \
+  FLOW_FILL_CELLS="$(ASAP7_FILL_CELLS)" TOP_NETLIST=$(TOP_NETLIST) $(TOP_SETTINGS) \
+  $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS)
 TOP_COMMON := flow/common/flow.tcl flow/common/scan.tcl $(TOP_DIR)/setup.tcl
 
 # stage keys
@@ -39,7 +49,7 @@ TOP_COMMON := flow/common/flow.tcl flow/common/scan.tcl $(TOP_DIR)/setup.tcl
 # rewritten only when that digest changes, so a stage reruns only when its
 # inputs changed.
 define top_key
-$(TOP_OUT)/keys/$(1).key: top-always
+$(TOP_OUT)/keys/$(1).key: top-always $(filter %.key,$(2))
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top $(1): inputs changed"; fi
@@ -52,8 +62,15 @@ $(eval $(call top_key,floorplan,$(TOP_OUT)/keys/synth.key $(TOP_COMMON) $(TOP_DI
 $(eval $(call top_key,place,$(TOP_OUT)/keys/floorplan.key $(TOP_COMMON) $(TOP_DIR)/place.tcl \
   $(TOP_DIR)/scan.tcl,$(TOP_SETTINGS)))
 $(eval $(call top_key,congestion,$(TOP_OUT)/keys/place.key $(TOP_COMMON) $(TOP_DIR)/congestion.tcl,))
+$(eval $(call top_key,cts,$(TOP_OUT)/keys/place.key $(TOP_COMMON) $(PNR_HOOKS) $(TOP_DIR)/cts.tcl \
+  $(TOP_DIR)/trunk.tcl $(TOP_DIR)/clock_report.tcl $(TOP_SLICE_LIB_FF),$(TOP_CTS_SETTINGS)))
+$(eval $(call top_key,global_route,$(TOP_OUT)/keys/cts.key $(TOP_COMMON) $(PNR_HOOKS) \
+  $(TOP_DIR)/global_route.tcl $(TOP_DIR)/clock_report.tcl,$(TOP_ROUTE_SETTINGS)))
+$(eval $(call top_key,route,$(TOP_OUT)/keys/global_route.key $(TOP_COMMON) $(PNR_HOOKS) \
+  $(TOP_DIR)/route.tcl $(TOP_DIR)/clock_report.tcl,$(TOP_ROUTE_SETTINGS)))
 
-.PHONY: top-always top-synth top-floorplan top-place top-picture top-congestion top-all
+.PHONY: top-always top-synth top-floorplan top-place top-picture top-congestion top-cts \
+  top-global-route top-route top-gds top-routed-picture top-congestion-map top-paths top-all
 
 # synthesis, each slice a hardened block
 $(TOP_NETLIST): $(TOP_OUT)/keys/synth.key $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
@@ -77,9 +94,35 @@ $(TOP_OUT)/placed.odb: $(TOP_OUT)/keys/place.key $(TOP_OUT)/floorplan.odb
 $(TOP_OUT)/congestion_markers.rpt: $(TOP_OUT)/keys/congestion.key $(TOP_OUT)/placed.odb
 	@echo "top: $@"; $(TOP_ENV) $(PNR_CMD) -log $(TOP_OUT)/congestion.log $(TOP_DIR)/congestion.tcl
 
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/keys/cts.key $(TOP_OUT)/placed.odb
+	@echo "top: $@"; $(TOP_ENV) $(PNR_CMD) -log $(TOP_OUT)/cts.log $(TOP_DIR)/cts.tcl
+
+$(TOP_OUT)/global_route.odb: $(TOP_OUT)/keys/global_route.key $(TOP_OUT)/cts.odb
+	@echo "top: $@"; $(TOP_ENV) $(PNR_CMD) -log $(TOP_OUT)/global_route.log $(TOP_DIR)/global_route.tcl
+
+$(TOP_OUT)/routed.odb: $(TOP_OUT)/keys/route.key $(TOP_OUT)/global_route.odb
+	@echo "top: $@"; $(TOP_ENV) $(PNR_CMD) -log $(TOP_OUT)/route.log $(TOP_DIR)/route.tcl
+
+$(TOP_OUT)/routed.v: $(TOP_OUT)/routed.odb ;
+
+# stream out, slice layout merged in
+# The layout viewer looks for relative LEF paths beside the DEF, so the
+# slice's views are given in full.
+$(TOP_OUT)/final.def: $(TOP_OUT)/routed.odb
+	cp $(TOP_OUT)/routed.def $@
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(TOP_SLICE_GDS) flow/common/gds.py
+	@echo "top: $@"; LAYOUT_TECH=$(ASAP7_DIR)/KLayout/asap7.lyt LAYOUT_LEFS="$(ASAP7_LEFS) $(abspath $(TOP_SLICE_LEF))" \
+	  LAYOUT_GDS="$(ASAP7_GDS) $(abspath $(TOP_SLICE_GDS))" LAYOUT_DEF=$(TOP_OUT)/final.def LAYOUT_GDS_OUT=$@ \
+	  klayout -zz -r flow/common/gds.py > $(TOP_OUT)/gds.log 2>&1 || { tail -20 $(TOP_OUT)/gds.log; exit 1; }
+
 top-floorplan: $(TOP_OUT)/floorplan.odb
 top-place: $(TOP_OUT)/placed.odb top-picture
 top-congestion: $(TOP_OUT)/congestion_markers.rpt
+top-cts: $(TOP_OUT)/cts.odb
+top-global-route: $(TOP_OUT)/global_route.odb top-congestion-map
+top-route: $(TOP_OUT)/routed.odb top-routed-picture
+top-gds: $(TOP_OUT)/final.gds
 
 # picture of the placed layout
 $(TOP_OUT)/placed.png: $(TOP_OUT)/placed.odb
@@ -88,4 +131,26 @@ $(TOP_OUT)/placed.png: $(TOP_OUT)/placed.odb
 
 top-picture: $(TOP_OUT)/placed.png
 
-top-all: top-place top-congestion
+# routed layout and the global-route congestion map
+$(TOP_OUT)/routed.png: $(TOP_OUT)/routed.odb
+	LAYOUT_LEFS="$(ASAP7_LEFS) $(TOP_SLICE_LEF)" LAYOUT_DEF=$(TOP_OUT)/routed.def LAYOUT_IMAGE=$@ \
+	  $(VIEW_CMD) flow/common/picture.tcl
+
+$(TOP_OUT)/congestion.png: $(TOP_OUT)/global_route.odb flow/common/congestion_map.py
+	$(PYTHON) flow/common/congestion_map.py --def $(TOP_OUT)/global_route.def \
+	  --report $(TOP_OUT)/reports/congestion.rpt --lef $(TOP_SLICE_LEF) --out $@
+
+top-routed-picture: $(TOP_OUT)/routed.png
+top-congestion-map: $(TOP_OUT)/congestion.png
+
+# lane, grant, fill and miss paths of one stage (placed, global_route or routed)
+TOP_PATH_STAGE ?= routed
+
+top-paths: $(TOP_OUT)/$(TOP_PATH_STAGE).odb
+	$(TOP_ENV) TOP_PATH_STAGE=$(TOP_PATH_STAGE) $(PNR_CMD) -log $(TOP_OUT)/paths_$(TOP_PATH_STAGE).log \
+	  $(TOP_DIR)/paths.tcl
+
+top-all: top-place top-route top-gds
+
+# equivalence of the last netlist, in the tool folder
+-include $(TOOLS_DIR)/top_equiv.mk
