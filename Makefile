@@ -6,7 +6,7 @@ BUILD := build
 PYTHON ?= python3
 THREADS ?= 4
 
-.PHONY: all help bench lint signoff-function ci
+.PHONY: all help ci ci-function ci-flow ci-early ci-checks signoff
 
 all: help
 
@@ -23,3 +23,41 @@ help:
 -include model/model.mk
 -include flow/mtc_slice/slice.mk
 -include flow/mtc_top/top.mk
+
+# what CI runs, on a clean checkout
+SIGNOFF_OUT := $(BUILD)/signoff
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+ci: ci-function ci-flow ci-equiv ci-early ci-checks
+
+# both levels' function checks side by side, then the four-slice throughput
+ci-function:
+	mkdir -p $(BUILD)
+	signoff run signoff/mtc_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function \
+	  > $(BUILD)/ci_top_function.log 2>&1 & top=$$!; \
+	signoff run signoff/mtc_slice.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_slice_function \
+	  > $(BUILD)/ci_slice_function.log 2>&1; slice=$$?; \
+	wait $$top; top=$$?; \
+	tail -25 $(BUILD)/ci_top_function.log; tail -25 $(BUILD)/ci_slice_function.log; \
+	test $$top = 0 && test $$slice = 0
+	scripts/four_slice.sh
+
+# the slice to GDS, the top through its clock tree; the top's detailed routing
+# does not converge yet and runs outside CI
+ci-flow: slice-gds top-cts
+
+ci-equiv: ci-flow
+	$(MAKE) slice-equiv
+	$(MAKE) top-equiv TOP_EQUIV_NETLIST=$(TOP_OUT)/cts.v
+
+ci-early: ci-flow
+	signoff run signoff/mtc_slice.toml --early $(SLICE_OUT)/placed.def --out $(SIGNOFF_OUT)/ci_slice_early
+	signoff run signoff/mtc_top.toml --early $(TOP_OUT)/placed.def --out $(SIGNOFF_OUT)/ci_top_early
+
+ci-checks: ci-flow
+	$(MAKE) slice-check slice-check-bad top-check slice-scripts slice-scripts-bad
+
+# every level from a clean checkout to GDS, then the whole sign-off and the project's scripts
+signoff: slice-gds slice-scripts top-gds top-check
+	signoff run signoff/mtc_slice.toml -j 8 --out $(SIGNOFF_OUT)/mtc_slice
+	signoff run signoff/mtc_top.toml -j 8 --out $(SIGNOFF_OUT)/mtc_top

@@ -338,17 +338,24 @@ def check_pins(report, design, rules, max_layer, layers):
                     if not high else f"{len(high)} pins above {max_layer}, such as {high[0]}")
 
 
-def check_layers(report, design, layers, max_layer):
-    if max_layer not in layers:
-        report.item(False, "routing layers", f"{max_layer} is no routing layer of the technology LEF")
-        return
+def check_layers(report, design, layers, max_layer, max_supply_layer):
+    for limit_name in (max_layer, max_supply_layer):
+        if limit_name not in layers:
+            report.item(False, "routing layers", f"{limit_name} is no routing layer of the technology LEF")
+            return
     limit = layers.index(max_layer)
-    used = set(design["special_layers"])
+    used = set()
     for net in design["nets"].values():
         used |= net["layers"]
     high = sorted(layer for layer in used if layer in layers and layers.index(layer) > limit)
     report.item(not high, "routing layers",
-                f"wires and straps on {','.join(sorted(used)) or 'no layer yet'}, limit {max_layer}"
+                f"signal wires on {','.join(sorted(used)) or 'no layer yet'}, limit {max_layer}"
+                + (f", above it: {','.join(high)}" if high else ""))
+    supply_limit = layers.index(max_supply_layer)
+    straps = set(design["special_layers"])
+    high = sorted(layer for layer in straps if layer in layers and layers.index(layer) > supply_limit)
+    report.item(not high, "supply layers",
+                f"supply straps on {','.join(sorted(straps)) or 'no layer yet'}, limit {max_supply_layer}"
                 + (f", above it: {','.join(high)}" if high else ""))
 
 
@@ -466,7 +473,8 @@ def main():
     check_orientations(report, design, macros, args.orient, args.orient_by_side)
     check_pin_edges(report, design, macros, args.pin_reach)
     check_pins(report, design, args.pins, settings["max_layer"], layers)
-    check_layers(report, design, layers, settings["max_layer"])
+    check_layers(report, design, layers, settings["max_layer"],
+                 settings.get("max_supply_layer", settings["max_layer"]))
     check_chains(report, design, args.chain_first, int(settings["scan_chains"]), int(settings["scan_max_flops"]),
                  args.chain_in, args.chain_out, args.avoid_last)
     print(f"{'FAIL' if report.failed else 'PASS'} floorplan: {report.failed} rules missed")

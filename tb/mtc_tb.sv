@@ -449,8 +449,9 @@ module mtc_tb;
     cycle++;
 
     // core reset as seen at the ports
+    // from a random start the outputs settle only once the first reset has passed the synchronizer
     if (core_falling) begin
-      if (outputs_in_reset()) begin
+      if (outputs_in_reset() && (core_started || cycle >= reset_seen_at())) begin
         if (check_reset_timing && core_started && cycle != core_fall + reset_seen_at()) begin
           fail($sformatf("core reset reached the ports %0d cycles after rst_core_n fell, expected %0d", cycle - core_fall, reset_seen_at()));
         end

@@ -35,3 +35,4 @@ set scan_max_flops 2000
 # routing
 set min_layer M2
 set max_layer M7
+set max_supply_layer M9

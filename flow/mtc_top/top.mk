@@ -154,3 +154,13 @@ top-all: top-place top-route top-gds
 
 # equivalence of the last netlist, in the tool folder
 -include $(TOOLS_DIR)/top_equiv.mk
+
+# floorplan and scan rules on the placed top
+TOP_CHECK = python3 scripts/check_floorplan.py --settings $(TOP_DIR)/setup.tcl \
+  $(foreach lef,$(ASAP7_LEFS) $(TOP_SLICE_LEF),--lef $(lef)) --chain-first 64 \
+  --orient-by-side 'mtc_slice:MY:R0' --pins 'top:req_*,rsp_*,bvh_out_*' \
+  --pins 'bottom:miss_*,fill_*,bvh_in_*,csr_*,scan_*,clk_*,rst_*'
+
+.PHONY: top-check
+top-check: $(TOP_OUT)/placed.odb
+	$(TOP_CHECK) $(TOP_OUT)/placed.def
