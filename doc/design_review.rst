@@ -4,9 +4,9 @@ Herse-MTC design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. The findings below were fixed in
 the plan, and each is covered by a bench run, a script or a layout run. A second
-reading of the plan added S1 to S3, and S4 records a change made after the
-first placement. A bench run is named by its plusarg
-(``test=NAME``).
+reading of the plan added S1 to S3. S4 and S6 record changes made after the
+first placement, and S5 a weakness that the bench found. A bench run is named
+by its plusarg (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +155,13 @@ first placement. A bench run is named by its plusarg
        exercises no register access.
      - ``test=reset_csr`` covers the passing conditions; the failing ones are
        not in the bench
+   * - S6
+     - serious, open
+     - The first placed top, at the plan's 130 um spine, counted up to 6,633
+       nets across the spine against the plan's 4,700 and overflowed global
+       routing by 52,048 tracks at the spine's mouth under the head strip.
+     - The spine is 210 um (97 tracks of overflow placed, 147 after the clock
+       tree), so the outline is 548 x 795 um, 1.45 times as tall as wide
+       against the specification's about twice. A narrower, taller slice would
+       restore the ratio; not done.
+     - congestion maps at 130, 170 and 210 um in the top's run record

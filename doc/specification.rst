@@ -272,35 +272,46 @@ segment fits a cycle at the slow corner on M5 and M7, and on M3 with repeaters
 Floorplan
 ---------
 
-The outline is 392 um wide and 795 um tall, about twice as tall as wide. Its
-width is two slices of 120 um, the spine of 130 um, a 5 um halo between each
-slice and the spine and a 6 um channel at each die edge. Its height is four
-slices of 175 um, three 10 um channels between pairs, the 40 um head strip and
-the 25 um foot strip. The right column is placed R0 and the left column MY, so
-every slice's pins face the spine. Pair 0 is at the top, next to the request and
+The plan's first outline was 392 um wide and 795 um tall, two slices of 120 um,
+a 130 um spine, a 5 um halo between each slice and the spine and a 6 um channel
+at each die edge. Synthesis and layout moved two of these sizes, as below, and
+the outline is now 548 um wide and 795 um tall. Its height is four slices of
+175 um, three 10 um channels between pairs, the 40 um head strip and the 25 um
+foot strip. The right column is placed R0 and the left column MY, so every
+slice's pins face the spine. Pair 0 is at the top, next to the request and
 return ports, and pair 3 at the bottom, next to the miss and fill ports. Slice
-``2k`` is on the left of pair ``k``.
+``2k`` is on the left of pair ``k``. The head strip is 40 um tall, because each
+return port's 738 wires fan out to its own quarter of the top edge. The top
+edge carries 3,681 signal pins (requests 216, returns 2,952, BVH out 513) and
+the bottom edge 1,537. The foot strip holds the fill input, the miss arbiter,
+the register port, BVH station 1 and the reset control. The mid station sits in
+the spine between pairs 1 and 2.
 
-The spine's width is set by vertical tracks. At the top pair it carries the
-four return lanes (2,952 wires), the fill broadcast (765), the BVH bus (513),
-the request lanes and valid lines (244) and about 250 control wires, about
-4,700 in all. M3, M5 and M7 give about 64 vertical tracks a micron together, and
-at 60% of them usable the lanes need 123 um, so the spine is 130 um wide. The
-head strip is 40 um tall, because each return port's 738 wires fan out to its
-own quarter of the top edge. The top edge carries 3,681 signal pins (requests
-216, returns 2,952, BVH out 513) against about 7,000 pin slots. The foot strip
-is 25 um tall and holds the fill input, the miss arbiter, the register port,
-BVH station 1 and the reset control. The mid station sits in the spine between
-pairs 1 and 2.
+The spine's width is set by vertical tracks. The plan counted about 4,700
+wires at the top pair: the four return lanes (2,952), the fill broadcast (765),
+the BVH bus (513), the request lanes and valid lines (244) and about 250
+control wires. M3, M5 and M7 give about 64 vertical tracks a micron together,
+and at 60% of them usable that needs 123 um, hence 130 um. The first placed top
+counted up to 6,633 nets across the spine between pairs 0 and 1, because pair
+1's return outputs run past pair 0 to the head and the broadcast registers are
+copied a pair, and global routing overflowed by 52,048 tracks at the spine's
+mouth under the head strip. With a 170 um spine the overflow was 27,597 tracks
+and with 210 um 97, so the spine is 210 um wide. The outline is then 1.45 times
+as tall as wide, not about twice; a narrower, taller slice would restore the
+ratio and is open.
 
-Inside a slice the ten SRAMs take 8,778 um2 of its 21,000 um2. At 62%
-utilization that leaves about 4,200 um2 of standard cells. The six data SRAMs
-stand in two tiers of three against the slice's outer edge, and the four tag
-SRAMs sit beside the compare logic near the inner edge. All SRAM pins are on the
-macro's left edge on M4, which faces the spine in the R0 orientation of the
-slice's own layout, and no pin edge faces another macro's back. Slices route on
-M1 to M6 and the top on M1 to M7; M8 and M9 carry only power. The outline is
-resized after synthesis to keep the slice at 62%.
+Inside a slice the ten SRAMs take 8,778 um2. The first synthesis gave 38,921
+cells (14,457 flops) against the plan's 35,000, so the slice is 158 um by 175 um
+(27,650 um2) for 62% utilization, where the plan's 120 um would have given
+about 80%. The six data SRAMs stand in two tiers of three against the slice's
+outer edge, and the four tag SRAMs sit beside the compare logic near the inner
+edge. All SRAM pins are on the macro's left edge on M4; the first data column
+and the tags face the logic, and the two outer data columns face each other
+across a pin channel, so no pin edge faces another macro's back. The slice's
+pins are on M4 and M6 along its inner edge: the fill and return data buses
+alternate bit by bit over the whole edge, and the request lanes and control
+pins sit around its middle, nearest the mid station's lanes. Slices route on M1
+to M6 and the top on M1 to M7; M8 and M9 carry only power.
 
 Clock distribution
 ------------------

@@ -76,6 +76,61 @@ used. A dash means the run did not reach that figure.
      - -
      - 364,110
      - 94,390
+   * - top-rtl-timing
+     - 673b0db
+     - top
+     - placed
+     - -59.4
+     - -9.1
+     - -
+     - -
+     - -
+     - 364,110
+     - -
+   * - slice-closure
+     - 82e7f7e
+     - slice
+     - sign-off
+     - -10.0
+     - -0.088
+     - 4.6
+     - 0
+     - 0
+     - 27,650
+     - 47,551
+   * - top-spine-210
+     - cd35e99
+     - top
+     - placed
+     - -8.5
+     - -0.01
+     - -6.6
+     - 97
+     - -
+     - 435,660
+     - 114,872
+   * - top-spine-210
+     - cd35e99
+     - top
+     - clock tree
+     - -68.3
+     - -0.37
+     - 6.8
+     - 432
+     - -
+     - 435,660
+     - 121,232
+   * - top-spine-210
+     - cd35e99
+     - top
+     - routed, stopped
+     - -451.8
+     - -57.5
+     - -14.9
+     - 147
+     - 32,309
+     - 435,660
+     - 126,339
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
@@ -90,3 +145,9 @@ Records
   boundary share after the clock tree.
 - ``top-first-placement.rst``: the top's first placement, long spine paths and
   congestion at the slice pin edges.
+- ``top-rtl-timing.rst``: copied broadcast registers and shorter spine logic.
+- ``slice-closure.rst``: the slice's port budget attempts and its whole
+  sign-off.
+- ``top-spine-210.rst``: spine width against congestion, the clock trunk, and the
+  first routing of the top (R4, R5).
+- ``mutants.rst``: the mutant runs and their survivors.

@@ -1,0 +1,79 @@
+Slice: port budget and whole sign-off
+=====================================
+
+After the clock tree every failing slice path was a port path
+(``slice-first-layout``). The plan's share of a boundary path inside the slice,
+100 ps from the mean clock arrival at its registers, was kept, and these
+attempts were made against it (flow figures at SS with SS and FF loaded unless
+marked sign-off):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - attempt
+     - result
+   * - base (5e90c88): SDFHx1 port flops, tree 233 to 247 ps
+     - sign-off: input -38.2 ps (a 37 ps hold buffer on the path), output -26.6 ps
+   * - SDFHx4 SLVT output flops, output registers clocked 20 ps early by the tree builder
+     - tree 40 ps longer; -25.8 ps after the tree
+   * - no early clock (sign-off)
+     - input -27.9 ps, output -12.5 ps
+   * - outputs 16 ps early (sign-off)
+     - outputs pass; input -20.2 ps; hold -3.2 ps
+   * - an SLVT buffer at every input, port registers in a strip beside their pins
+     - registers still 9 um (median) from their pins: no rows beside the tag SRAMs
+   * - tag SRAMs moved from x = 10 to 17.5 um, ICGx4 SLVT clock gates
+     - registers 0.2 um from their pins, tree 30 ps shorter; -11.6 ps routed
+   * - outline 158 um (63.5% routed, 64.5% at 156 um) (sign-off)
+     - -14.0 ps on 286 ends
+   * - every input register SDFHx2 SLVT (82e7f7e, sign-off)
+     - -10.0 ps on 16 ends, TNS 0.088 ns
+
+The remaining 16 inputs (``lkp_valid``, ``ret_grant``, ``fil_valid``, ``cfg_*``)
+pass the input buffer, a reset AND gate and the register's setup within 100 ps,
+against about 31 ps of early and late clock spread. Two ways to close them were
+left for the next round: clock those registers up to 12 ps after the mean
+(sign-off allows 30 ps), or take the reset gate behind the register in the
+RTL.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/mtc_slice.toml -j 8 --record`` on 82e7f7e gave SIGNOFF
+FAIL with 23 checks passed, among them equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, drc, lvs, clocks, electrical, sdc and
+constrained::
+
+    setup_slack_func_SS_ns -0.010    hold_slack_func_FF_ns 0.0046
+    clock_skew_ns 0.028              clock_latency_ns 0.183
+    utilisation_pct 63.46            placed_cells 47,551
+    ir_drop_pct 7.71                 power_mw 118.0 (macros 85.4)
+    router_violations 0              drc_violations 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - cause
+   * - slack
+     - the 16 reset-gated inputs above, -10.0 ps in func and shift
+   * - ir
+     - 3.03% on VDD and 7.71% on VSS against 1%, at the tag SRAMs, with the grid
+       fed only where the top's M7 straps cross the slice's M6 straps (S3). The
+       tag stack's current runs through 0.12 um M5 straps to the nearest feed; the
+       slice grid needs wider or denser M5 and M6 straps over the tags.
+   * - gatesim
+     - the bench took the spine's ports for active in the first cycles of the
+       power-up reset from random start states; the bench now waits for the
+       reset to pass the synchronizer (87af85a)
+   * - mutants
+     - 83.3% of 30 slice mutants caught against 85%; the survivors need better
+       bench tests
+
+The first whole run also failed grid on eight scan-chain end buffers with no
+supply connection; ``route.tcl`` now connects supplies after the last
+insertion. The project's own scripts (``make slice-scripts``: insertion and
+skew with SRAM pins, hold-buffer area 0.83%, SLVT share 17.6%, utilization)
+pass, and each failed on its bad input (``make slice-scripts-bad``).
