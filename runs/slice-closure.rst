@@ -67,7 +67,8 @@ constrained::
    * - gatesim
      - the bench took the spine's ports for active in the first cycles of the
        power-up reset from random start states; the bench now waits for the
-       reset to pass the synchronizer (87af85a)
+       reset to pass the synchronizer (87af85a), and a gatesim run of the slice
+       on that commit passed all 24 items
    * - mutants
      - 83.3% of 30 slice mutants caught against 85%; the survivors need better
        bench tests
