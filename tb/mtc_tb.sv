@@ -1294,60 +1294,88 @@ module mtc_tb;
   endtask
 
   // victim choice against a model: the lowest invalid way, else a 3-bit tree whose nodes point away
-  // from the half and the way used last (bit 0 the half, bit 1 ways 0 and 1, bit 2 ways 2 and 3)
-  task automatic replacement_run(input int slice, input int random_lookups);
-    logic [KEY_W-1:0] pool [6];
-    logic [KEY_W-1:0] way_key [WAYS];
-    bit way_valid [WAYS];
-    logic [2:0] tree;
-    int order [$];
-    int set;
+  // from the half and the way used last (bit 0 the half, bit 1 ways 0 and 1, bit 2 ways 2 and 3).
+  // Every set of every slice runs its own order of six keys at once, one lookup a set in each step.
+  // A set starts up to three steps after its neighbours and ends on random lookups, so that sets
+  // hold different states side by side.
+  localparam int REPLACEMENT_SKEW = 3;
 
-    set = random_below(SETS);
-    foreach (pool[index]) begin
-      pool[index] = fresh_key(slice, set);
-    end
-    foreach (way_valid[way]) begin
-      way_valid[way] = 0;
-    end
-    tree = '0;
+  task automatic replacement_sweep(input int random_lookups);
+    int groups;
+    int steps;
+    logic [KEY_W-1:0] pool [][6];
+    logic [KEY_W-1:0] way_key [][WAYS];
+    bit way_valid [][WAYS];
+    logic [2:0] tree [];
+    int order [][];
+    int prefix [10];
 
     // ways 0 to 3 filled, 0 and 1 used again, so the next miss takes way 2
-    order = '{0, 1, 2, 3, 0, 1, 4, 3, 2, 5};
-    for (int index = 0; index < random_lookups; index++) begin
-      order.push_back(random_below(6));
-    end
-
-    foreach (order[step]) begin
-      logic [KEY_W-1:0] key;
-      int way;
-      key = pool[order[step]];
-      way = -1;
-      for (int candidate = 0; candidate < WAYS; candidate++) begin
-        if (way_valid[candidate] && way_key[candidate] == key) begin
-          way = candidate;
+    prefix = '{0, 1, 2, 3, 0, 1, 4, 3, 2, 5};
+    groups = slices * SETS;
+    steps = REPLACEMENT_SKEW + $size(prefix) + random_lookups;
+    pool = new[groups];
+    way_key = new[groups];
+    way_valid = new[groups];
+    tree = new[groups];
+    order = new[groups];
+    for (int group = 0; group < groups; group++) begin
+      foreach (pool[group][index]) begin
+        pool[group][index] = fresh_key(group % slices, group / slices);
+      end
+      foreach (way_valid[group][way]) begin
+        way_valid[group][way] = 0;
+      end
+      tree[group] = '0;
+      order[group] = new[steps];
+      for (int step = 0; step < steps; step++) begin
+        int offset;
+        offset = step - (group / slices) % (REPLACEMENT_SKEW + 1);
+        if (offset < 0) begin
+          order[group][step] = -1;
+        end else if (offset < $size(prefix)) begin
+          order[group][step] = prefix[offset];
+        end else begin
+          order[group][step] = random_below(6);
         end
       end
-      lookup_one(step % PORTS, key, way >= 0 ? EXPECT_HIT : EXPECT_MISS,
-                 $sformatf("replacement in slice %0d set %0d, step %0d", slice, set, step));
-      if (way < 0) begin
-        for (int candidate = WAYS - 1; candidate >= 0; candidate--) begin
-          if (!way_valid[candidate]) begin
+    end
+
+    for (int step = 0; step < steps; step++) begin
+      for (int group = 0; group < groups; group++) begin
+        logic [KEY_W-1:0] key;
+        int way;
+        if (order[group][step] < 0) begin
+          continue;
+        end
+        key = pool[group][order[group][step]];
+        way = -1;
+        for (int candidate = 0; candidate < WAYS; candidate++) begin
+          if (way_valid[group][candidate] && way_key[group][candidate] == key) begin
             way = candidate;
           end
         end
+        send(group % PORTS, key, way >= 0 ? EXPECT_HIT : EXPECT_MISS, 1'b0);
         if (way < 0) begin
-          way = tree[0] ? 2 + int'(tree[2]) : int'(tree[1]);
+          for (int candidate = WAYS - 1; candidate >= 0; candidate--) begin
+            if (!way_valid[group][candidate]) begin
+              way = candidate;
+            end
+          end
+          if (way < 0) begin
+            way = tree[group][0] ? 2 + int'(tree[group][2]) : int'(tree[group][1]);
+          end
+          way_key[group][way] = key;
+          way_valid[group][way] = 1;
         end
-        way_key[way] = key;
-        way_valid[way] = 1;
+        tree[group][0] = way < 2;
+        if (way < 2) begin
+          tree[group][1] = way == 0;
+        end else begin
+          tree[group][2] = way == 2;
+        end
       end
-      tree[0] = way < 2;
-      if (way < 2) begin
-        tree[1] = way == 0;
-      end else begin
-        tree[2] = way == 2;
-      end
+      wait_quiet($sformatf("replacement sweep, step %0d", step));
     end
   endtask
 
@@ -1386,9 +1414,10 @@ module mtc_tb;
     lookup_one(2, target, EXPECT_HIT, "refill new data");
     check_counters("refill");
 
-    for (int slice = 0; slice < slices; slice++) begin
-      replacement_run(slice, 12);
-    end
+    // an invalidate empties every set, and the first four fills of each set then fix its tree
+    csr_write_reg(ADDR_CTRL, CTRL_INVALIDATE, 1'b1);
+    replay_rule = REPLAYS_FREE;
+    replacement_sweep(12);
     check_counters("replacement");
   endtask
 
@@ -1494,6 +1523,35 @@ module mtc_tb;
       fail($sformatf("full miss table: %0d misses in all, expected %0d", seen_misses - misses_before, MISS_ENTRIES + 1));
     end
     check_counters("full miss table");
+
+    // every miss entry of slice 0 with four rays, which reach the pipeline in consecutive slots,
+    // and a fifth ray each, which waits in the replay queue for its fill
+    table_keys.delete();
+    decoder_hold = 1;
+    misses_before = seen_misses;
+    returns_before = seen_returns;
+    for (int index = 0; index < MISS_ENTRIES; index++) begin
+      table_keys.push_back(fresh_key(0, random_below(SETS)));
+      for (int port = 0; port < PORTS; port++) begin
+        send(port, table_keys[index], EXPECT_MISS, 1'b0);
+      end
+    end
+    core_wait(MISS_ENTRIES * 2 + 40);
+    for (int index = 0; index < MISS_ENTRIES; index++) begin
+      send(index % PORTS, table_keys[index], EXPECT_HIT, 1'b0);
+    end
+    core_wait(80);
+    if (seen_misses != misses_before + MISS_ENTRIES || seen_returns != returns_before) begin
+      fail($sformatf("five rays on each of %0d keys: %0d misses and %0d returns before the fills", MISS_ENTRIES,
+                     seen_misses - misses_before, seen_returns - returns_before));
+    end
+    decoder_hold = 0;
+    wait_quiet("five rays on every entry");
+    if (seen_returns != returns_before + MISS_ENTRIES * (PORTS + 1)) begin
+      fail($sformatf("five rays on every entry: %0d returns, expected %0d", seen_returns - returns_before,
+                     MISS_ENTRIES * (PORTS + 1)));
+    end
+    check_counters("five rays on every entry");
 
     // Four rays of port 0 wait on one key in every slice and on two more keys in slice 1, and the
     // fills release them together. Every ray must come back soon after, although port 0 returns
