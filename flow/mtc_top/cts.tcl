@@ -185,3 +185,4 @@ flow_report cts
 top_clock_report cts
 trunk_report cts $trunk_cells
 flow_save cts
+write_verilog -remove_cells [concat [flow_env FLOW_TAP_CELL] [flow_env FLOW_FILL_CELLS]] [flow_path cts.v]

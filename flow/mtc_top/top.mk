@@ -104,6 +104,7 @@ $(TOP_OUT)/routed.odb: $(TOP_OUT)/keys/route.key $(TOP_OUT)/global_route.odb
 	@echo "top: $@"; $(TOP_ENV) $(PNR_CMD) -log $(TOP_OUT)/route.log $(TOP_DIR)/route.tcl
 
 $(TOP_OUT)/routed.v: $(TOP_OUT)/routed.odb ;
+$(TOP_OUT)/cts.v: $(TOP_OUT)/cts.odb ;
 
 # stream out, slice layout merged in
 # The layout viewer looks for relative LEF paths beside the DEF, so the
