@@ -37,3 +37,19 @@ with two survivors, which stay listed:
 One mutant, the mid station's lane clock-gate enable stuck at 1, was proved to
 change no output (clock power only). A high bit of the ``DROPPED`` counter
 needs 262,144 dropped fills and no short run reaches it.
+
+Slice
+-----
+
+The slice is tested where it stands in the top's bench, and its own draw comes
+from the slice's modules. Its whole sign-off run on 82e7f7e caught 83.3% of 30
+against the bar of 85%: survivors sat at single indices (set 26's select, the
+valid bits of two set and way pairs, miss-table entry 7's full test, set 60's
+pseudo-LRU update, one replay slot). A sweep of every set of every slice
+against the victim rule, and a merge that fills all twelve miss-table entries
+with four rays and a fifth, took it to 96.7% (29 of 30, run
+``f4_slice_mutants``); each new check was seen to fail on its mutant in a copy
+of the mutant netlist. The survivor is the waiting flag of replay slot 5,
+which a ray reaches only when two parity failures fall in the two-cycle window
+between a reservation's release and its return while four rays wait; no test
+builds that yet.
