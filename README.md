@@ -18,7 +18,7 @@ commit cd35e99), which stopped with router violations.
 
 Not signed off. The RTL, testbench, models, constraints and both levels' flows
 are complete at full size. The slice is routed and has had a whole sign-off run
-with four checks open; the top is placed within the stage's timing goal, and
+with slack and IR drop open; the top is placed within the stage's timing goal, and
 its routing does not converge yet. Every open item stands in `signoff/pending`
 with its figure and reason; the bench has none open (`tb/pending` is absent).
 
@@ -50,12 +50,12 @@ Figures from the runs named, at the commits given; the runs table is
 Closed: the specification, interface, models and review table; the RTL at full
 size with `NUM_SLICES` 8 (builds at 4); the bench's 12 runs, which pass in the
 two-state and four-state simulators and cover at least 90% of lines and
-branches at both levels (100% of the slice's); the mutant bars at the top; equivalence of both levels' routed netlists with the
+branches at both levels (100% of the slice's); the mutant bars at both levels (slice 96.7%, three survivors listed in `runs/mutants.rst`); equivalence of both levels' routed netlists with the
 RTL; the slice's DRC, LVS, routing, clocks, electrical, crossings and
 structure checks.
 
-Open: the slice's 16 reset-gated inputs (-10.0 ps), its IR drop when fed only
-at the top's M7 crossings, its mutant bar (83.3% against 85%); the top's
+Open: the slice's 16 reset-gated inputs (-10.0 ps) and its IR drop when fed
+only at the top's M7 crossings; the top's
 detailed routing, timing after routing and whole sign-off; the outline ratio
 (1.45, because the spine is 210 um wide); the slice count rule of the review
 (R12) against the locked throughput goal; the top IR and flat timing across
