@@ -1007,7 +1007,7 @@ module mtc_tb;
     csr_wdata = csr_drive_data;
   end
 
-  // test helpers, called on the falling edge of clk_core
+  // test tasks, called on the falling edge of clk_core
   task automatic core_wait(input int count);
     repeat (count) @(negedge clk_core);
   endtask

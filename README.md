@@ -72,7 +72,7 @@ both levels.
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | floorplan, power grid, scan, placement, clock, routing and ECO scripts of both levels |
 | `tools/` | the tool layer: synthesis, place and route, simulation and equivalence; see `tools/README.rst` |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and support scripts |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `designs/` | design descriptions for sign-off |
 | `runs/` | runs table, run records and layout pictures |
