@@ -34,170 +34,170 @@ reason = "scan flops are swapped in and chained after the floorplan"
 [power]
 # 287 crossings of the top's M7 straps with the slice's M6 straps, slice width 158 um
 sources.VDD = [
-  ["M6", 19.750, 0.897],
-  ["M6", 19.750, 5.217],
-  ["M6", 19.750, 9.537],
-  ["M6", 19.750, 13.857],
-  ["M6", 19.750, 18.177],
-  ["M6", 19.750, 22.497],
-  ["M6", 19.750, 26.817],
-  ["M6", 19.750, 31.137],
-  ["M6", 19.750, 35.457],
-  ["M6", 19.750, 39.777],
-  ["M6", 19.750, 44.097],
-  ["M6", 19.750, 48.417],
-  ["M6", 19.750, 52.737],
-  ["M6", 19.750, 57.057],
-  ["M6", 19.750, 61.377],
-  ["M6", 19.750, 65.697],
-  ["M6", 19.750, 70.017],
-  ["M6", 19.750, 74.337],
-  ["M6", 19.750, 78.657],
-  ["M6", 19.750, 82.977],
-  ["M6", 19.750, 87.297],
-  ["M6", 19.750, 91.617],
-  ["M6", 19.750, 95.937],
-  ["M6", 19.750, 100.257],
-  ["M6", 19.750, 104.577],
-  ["M6", 19.750, 108.897],
-  ["M6", 19.750, 113.217],
-  ["M6", 19.750, 117.537],
-  ["M6", 19.750, 121.857],
-  ["M6", 19.750, 126.177],
-  ["M6", 19.750, 130.497],
-  ["M6", 19.750, 134.817],
-  ["M6", 19.750, 139.137],
-  ["M6", 19.750, 143.457],
-  ["M6", 19.750, 147.777],
-  ["M6", 19.750, 152.097],
-  ["M6", 19.750, 156.417],
-  ["M6", 19.750, 160.737],
-  ["M6", 19.750, 165.057],
-  ["M6", 19.750, 169.377],
-  ["M6", 19.750, 173.697],
-  ["M6", 59.250, 0.897],
-  ["M6", 59.250, 5.217],
-  ["M6", 59.250, 9.537],
-  ["M6", 59.250, 13.857],
-  ["M6", 59.250, 18.177],
-  ["M6", 59.250, 22.497],
-  ["M6", 59.250, 26.817],
-  ["M6", 59.250, 31.137],
-  ["M6", 59.250, 35.457],
-  ["M6", 59.250, 39.777],
-  ["M6", 59.250, 44.097],
-  ["M6", 59.250, 48.417],
-  ["M6", 59.250, 52.737],
-  ["M6", 59.250, 57.057],
-  ["M6", 59.250, 61.377],
-  ["M6", 59.250, 65.697],
-  ["M6", 59.250, 70.017],
-  ["M6", 59.250, 74.337],
-  ["M6", 59.250, 78.657],
-  ["M6", 59.250, 82.977],
-  ["M6", 59.250, 87.297],
-  ["M6", 59.250, 91.617],
-  ["M6", 59.250, 95.937],
-  ["M6", 59.250, 100.257],
-  ["M6", 59.250, 104.577],
-  ["M6", 59.250, 108.897],
-  ["M6", 59.250, 113.217],
-  ["M6", 59.250, 117.537],
-  ["M6", 59.250, 121.857],
-  ["M6", 59.250, 126.177],
-  ["M6", 59.250, 130.497],
-  ["M6", 59.250, 134.817],
-  ["M6", 59.250, 139.137],
-  ["M6", 59.250, 143.457],
-  ["M6", 59.250, 147.777],
-  ["M6", 59.250, 152.097],
-  ["M6", 59.250, 156.417],
-  ["M6", 59.250, 160.737],
-  ["M6", 59.250, 165.057],
-  ["M6", 59.250, 169.377],
-  ["M6", 59.250, 173.697],
-  ["M6", 98.750, 0.897],
-  ["M6", 98.750, 5.217],
-  ["M6", 98.750, 9.537],
-  ["M6", 98.750, 13.857],
-  ["M6", 98.750, 18.177],
-  ["M6", 98.750, 22.497],
-  ["M6", 98.750, 26.817],
-  ["M6", 98.750, 31.137],
-  ["M6", 98.750, 35.457],
-  ["M6", 98.750, 39.777],
-  ["M6", 98.750, 44.097],
-  ["M6", 98.750, 48.417],
-  ["M6", 98.750, 52.737],
-  ["M6", 98.750, 57.057],
-  ["M6", 98.750, 61.377],
-  ["M6", 98.750, 65.697],
-  ["M6", 98.750, 70.017],
-  ["M6", 98.750, 74.337],
-  ["M6", 98.750, 78.657],
-  ["M6", 98.750, 82.977],
-  ["M6", 98.750, 87.297],
-  ["M6", 98.750, 91.617],
-  ["M6", 98.750, 95.937],
-  ["M6", 98.750, 100.257],
-  ["M6", 98.750, 104.577],
-  ["M6", 98.750, 108.897],
-  ["M6", 98.750, 113.217],
-  ["M6", 98.750, 117.537],
-  ["M6", 98.750, 121.857],
-  ["M6", 98.750, 126.177],
-  ["M6", 98.750, 130.497],
-  ["M6", 98.750, 134.817],
-  ["M6", 98.750, 139.137],
-  ["M6", 98.750, 143.457],
-  ["M6", 98.750, 147.777],
-  ["M6", 98.750, 152.097],
-  ["M6", 98.750, 156.417],
-  ["M6", 98.750, 160.737],
-  ["M6", 98.750, 165.057],
-  ["M6", 98.750, 169.377],
-  ["M6", 98.750, 173.697],
-  ["M6", 138.250, 0.897],
-  ["M6", 138.250, 5.217],
-  ["M6", 138.250, 9.537],
-  ["M6", 138.250, 13.857],
-  ["M6", 138.250, 18.177],
-  ["M6", 138.250, 22.497],
-  ["M6", 138.250, 26.817],
-  ["M6", 138.250, 31.137],
-  ["M6", 138.250, 35.457],
-  ["M6", 138.250, 39.777],
-  ["M6", 138.250, 44.097],
-  ["M6", 138.250, 48.417],
-  ["M6", 138.250, 52.737],
-  ["M6", 138.250, 57.057],
-  ["M6", 138.250, 61.377],
-  ["M6", 138.250, 65.697],
-  ["M6", 138.250, 70.017],
-  ["M6", 138.250, 74.337],
-  ["M6", 138.250, 78.657],
-  ["M6", 138.250, 82.977],
-  ["M6", 138.250, 87.297],
-  ["M6", 138.250, 91.617],
-  ["M6", 138.250, 95.937],
-  ["M6", 138.250, 100.257],
-  ["M6", 138.250, 104.577],
-  ["M6", 138.250, 108.897],
-  ["M6", 138.250, 113.217],
-  ["M6", 138.250, 117.537],
-  ["M6", 138.250, 121.857],
-  ["M6", 138.250, 126.177],
-  ["M6", 138.250, 130.497],
-  ["M6", 138.250, 134.817],
-  ["M6", 138.250, 139.137],
-  ["M6", 138.250, 143.457],
-  ["M6", 138.250, 147.777],
-  ["M6", 138.250, 152.097],
-  ["M6", 138.250, 156.417],
-  ["M6", 138.250, 160.737],
-  ["M6", 138.250, 165.057],
-  ["M6", 138.250, 169.377],
-  ["M6", 138.250, 173.697],
+  ["M6", 19.750, 1.153],
+  ["M6", 19.750, 5.473],
+  ["M6", 19.750, 9.793],
+  ["M6", 19.750, 14.113],
+  ["M6", 19.750, 18.433],
+  ["M6", 19.750, 22.753],
+  ["M6", 19.750, 27.073],
+  ["M6", 19.750, 31.393],
+  ["M6", 19.750, 35.713],
+  ["M6", 19.750, 40.033],
+  ["M6", 19.750, 44.353],
+  ["M6", 19.750, 48.673],
+  ["M6", 19.750, 52.993],
+  ["M6", 19.750, 57.313],
+  ["M6", 19.750, 61.633],
+  ["M6", 19.750, 65.953],
+  ["M6", 19.750, 70.273],
+  ["M6", 19.750, 74.593],
+  ["M6", 19.750, 78.913],
+  ["M6", 19.750, 83.233],
+  ["M6", 19.750, 87.553],
+  ["M6", 19.750, 91.873],
+  ["M6", 19.750, 96.193],
+  ["M6", 19.750, 100.513],
+  ["M6", 19.750, 104.833],
+  ["M6", 19.750, 109.153],
+  ["M6", 19.750, 113.473],
+  ["M6", 19.750, 117.793],
+  ["M6", 19.750, 122.113],
+  ["M6", 19.750, 126.433],
+  ["M6", 19.750, 130.753],
+  ["M6", 19.750, 135.073],
+  ["M6", 19.750, 139.393],
+  ["M6", 19.750, 143.713],
+  ["M6", 19.750, 148.033],
+  ["M6", 19.750, 152.353],
+  ["M6", 19.750, 156.673],
+  ["M6", 19.750, 160.993],
+  ["M6", 19.750, 165.313],
+  ["M6", 19.750, 169.633],
+  ["M6", 19.750, 173.953],
+  ["M6", 59.250, 1.153],
+  ["M6", 59.250, 5.473],
+  ["M6", 59.250, 9.793],
+  ["M6", 59.250, 14.113],
+  ["M6", 59.250, 18.433],
+  ["M6", 59.250, 22.753],
+  ["M6", 59.250, 27.073],
+  ["M6", 59.250, 31.393],
+  ["M6", 59.250, 35.713],
+  ["M6", 59.250, 40.033],
+  ["M6", 59.250, 44.353],
+  ["M6", 59.250, 48.673],
+  ["M6", 59.250, 52.993],
+  ["M6", 59.250, 57.313],
+  ["M6", 59.250, 61.633],
+  ["M6", 59.250, 65.953],
+  ["M6", 59.250, 70.273],
+  ["M6", 59.250, 74.593],
+  ["M6", 59.250, 78.913],
+  ["M6", 59.250, 83.233],
+  ["M6", 59.250, 87.553],
+  ["M6", 59.250, 91.873],
+  ["M6", 59.250, 96.193],
+  ["M6", 59.250, 100.513],
+  ["M6", 59.250, 104.833],
+  ["M6", 59.250, 109.153],
+  ["M6", 59.250, 113.473],
+  ["M6", 59.250, 117.793],
+  ["M6", 59.250, 122.113],
+  ["M6", 59.250, 126.433],
+  ["M6", 59.250, 130.753],
+  ["M6", 59.250, 135.073],
+  ["M6", 59.250, 139.393],
+  ["M6", 59.250, 143.713],
+  ["M6", 59.250, 148.033],
+  ["M6", 59.250, 152.353],
+  ["M6", 59.250, 156.673],
+  ["M6", 59.250, 160.993],
+  ["M6", 59.250, 165.313],
+  ["M6", 59.250, 169.633],
+  ["M6", 59.250, 173.953],
+  ["M6", 98.750, 1.153],
+  ["M6", 98.750, 5.473],
+  ["M6", 98.750, 9.793],
+  ["M6", 98.750, 14.113],
+  ["M6", 98.750, 18.433],
+  ["M6", 98.750, 22.753],
+  ["M6", 98.750, 27.073],
+  ["M6", 98.750, 31.393],
+  ["M6", 98.750, 35.713],
+  ["M6", 98.750, 40.033],
+  ["M6", 98.750, 44.353],
+  ["M6", 98.750, 48.673],
+  ["M6", 98.750, 52.993],
+  ["M6", 98.750, 57.313],
+  ["M6", 98.750, 61.633],
+  ["M6", 98.750, 65.953],
+  ["M6", 98.750, 70.273],
+  ["M6", 98.750, 74.593],
+  ["M6", 98.750, 78.913],
+  ["M6", 98.750, 83.233],
+  ["M6", 98.750, 87.553],
+  ["M6", 98.750, 91.873],
+  ["M6", 98.750, 96.193],
+  ["M6", 98.750, 100.513],
+  ["M6", 98.750, 104.833],
+  ["M6", 98.750, 109.153],
+  ["M6", 98.750, 113.473],
+  ["M6", 98.750, 117.793],
+  ["M6", 98.750, 122.113],
+  ["M6", 98.750, 126.433],
+  ["M6", 98.750, 130.753],
+  ["M6", 98.750, 135.073],
+  ["M6", 98.750, 139.393],
+  ["M6", 98.750, 143.713],
+  ["M6", 98.750, 148.033],
+  ["M6", 98.750, 152.353],
+  ["M6", 98.750, 156.673],
+  ["M6", 98.750, 160.993],
+  ["M6", 98.750, 165.313],
+  ["M6", 98.750, 169.633],
+  ["M6", 98.750, 173.953],
+  ["M6", 138.250, 1.153],
+  ["M6", 138.250, 5.473],
+  ["M6", 138.250, 9.793],
+  ["M6", 138.250, 14.113],
+  ["M6", 138.250, 18.433],
+  ["M6", 138.250, 22.753],
+  ["M6", 138.250, 27.073],
+  ["M6", 138.250, 31.393],
+  ["M6", 138.250, 35.713],
+  ["M6", 138.250, 40.033],
+  ["M6", 138.250, 44.353],
+  ["M6", 138.250, 48.673],
+  ["M6", 138.250, 52.993],
+  ["M6", 138.250, 57.313],
+  ["M6", 138.250, 61.633],
+  ["M6", 138.250, 65.953],
+  ["M6", 138.250, 70.273],
+  ["M6", 138.250, 74.593],
+  ["M6", 138.250, 78.913],
+  ["M6", 138.250, 83.233],
+  ["M6", 138.250, 87.553],
+  ["M6", 138.250, 91.873],
+  ["M6", 138.250, 96.193],
+  ["M6", 138.250, 100.513],
+  ["M6", 138.250, 104.833],
+  ["M6", 138.250, 109.153],
+  ["M6", 138.250, 113.473],
+  ["M6", 138.250, 117.793],
+  ["M6", 138.250, 122.113],
+  ["M6", 138.250, 126.433],
+  ["M6", 138.250, 130.753],
+  ["M6", 138.250, 135.073],
+  ["M6", 138.250, 139.393],
+  ["M6", 138.250, 143.713],
+  ["M6", 138.250, 148.033],
+  ["M6", 138.250, 152.353],
+  ["M6", 138.250, 156.673],
+  ["M6", 138.250, 160.993],
+  ["M6", 138.250, 165.313],
+  ["M6", 138.250, 169.633],
+  ["M6", 138.250, 173.953],
 ]
 sources.VSS = [
   ["M6", 39.500, 0.513],

@@ -55,6 +55,28 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_size 24 -sink_clustering_max_diameter 30 {*}[flow_options cts]
 
+# late clock for the reset-gated input registers
+# An input that passes the reset AND gate keeps that gate's delay less of
+# its share than the other inputs. The tree builder places these registers
+# at the mean only to within about 10 ps, so a buffer of its own on each
+# clock pin moves it later by a known amount instead. Sign-off allows port
+# registers 30 ps either side of the mean.
+set lagged 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [string match scan_* [$bterm getName]]} continue
+  set previous ""
+  foreach inst [flow_port_chain $bterm] {
+    if {[flow_is_register $inst] && $previous ne "" && ![flow_is_register $previous]
+        && ![regexp {^(BUF|INV|HB)} [[$previous getMaster] getName]]} {
+      insert_buffer -buffer_cell $input_clock_lag_cell -load_pins [get_pins [$inst getName]/CLK] \
+        -buffer_name input_clock_lag -net_name input_clock_lag
+      incr lagged
+    }
+    set previous $inst
+  }
+}
+puts "reset-gated input registers clocked through $input_clock_lag_cell: $lagged"
+
 set_dont_touch $port_registers
 
 # port budgets against the built tree

@@ -20,6 +20,7 @@ set place_density [flow_env SLICE_PLACE_DENSITY 0.55]
 
 # clock tree
 set output_clock_lead [flow_env SLICE_OUTPUT_CLOCK_LEAD 16]
+set input_clock_lag_cell [flow_env SLICE_INPUT_CLOCK_LAG_CELL BUFx2_ASAP7_75t_SL]
 
 # scan
 set scan_chains 8
