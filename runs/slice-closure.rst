@@ -78,3 +78,48 @@ supply connection; ``route.tcl`` now connects supplies after the last
 insertion. The project's own scripts (``make slice-scripts``: insertion and
 skew with SRAM pins, hold-buffer area 0.83%, SLVT share 17.6%, utilization)
 pass, and each failed on its bad input (``make slice-scripts-bad``).
+
+Second round
+------------
+
+The slice grid's M6 straps were widened from 0.288 to 0.544 um, the widest the
+layer allows, at the same 4.32 um pitch, and each register of a reset-gated
+input (``lkp_valid``, ``ret_grant``, ``fil_valid``, ``cfg_invalidate``,
+``cfg_inject``, ``mis_grant``) got one SLVT buffer in front of its clock pin,
+so it is clocked later than the mean; asking the tree builder for a later
+latency had moved nothing. Whole sign-off of that layout (trial run
+``b3_slice``, the committed configuration with the trial's paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (82e7f7e)
+     - after
+   * - IR drop VDD
+     - 3.03%
+     - 2.45%
+   * - IR drop VSS
+     - 7.71%
+     - 5.44%
+   * - setup func and shift, SS
+     - -10.0 ps on 16 ends
+     - -1.8 ps on 1 end
+   * - hold FF
+     - +4.6 ps
+     - +5.2 ps
+   * - clock skew, latency (sign-off)
+     - 28, 183 ps
+     - 39, 207 ps
+   * - router violations
+     - 0
+     - 0
+
+The verdict was FAIL with 25 checks passed (gatesim and mutants among them);
+ir and slack remain. The last setup path is a plain input, ``lkp_hash[96]``,
+whose register is clocked about 14 ps before the mean. Most of the IR drop is
+sideways current along M6 from the tag SRAMs to the nearest feed column: a
+trial with M5 and M6 straps at a 2.16 um pitch reached 1.34% and 2.94% but lost
+126 ps of setup, and denser M5 alone lost about 180 ps at global route, so
+neither was kept. Meeting the 1% share needs the tag stack nearer a feed column
+or straps from the top over it.

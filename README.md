@@ -32,18 +32,18 @@ Figures from the runs named, at the commits given; the runs table is
 | sustained workload, eight slices | at least 3,000 lookups per 1,000 cycles | 3,585 | bench `test=workload`, 3b68a95 |
 | sustained workload, four slices | at least 2,500 | 2,569 | `scripts/four_slice.sh`, 673b0db |
 | hit latency without contention | at most 12 cycles | 10 | bench `test=latency`, 3b68a95 |
-| slice setup at SS | no negative slack | -10.0 ps on 16 inputs (open) | `slice-closure` sign-off, 82e7f7e |
-| slice hold at SS and FF | no negative slack | +4.6 ps | `slice-closure` sign-off, 82e7f7e |
+| slice setup at SS | no negative slack | -1.8 ps on one input (open) | `slice-closure` second round, trial sign-off |
+| slice hold at SS and FF | no negative slack | +5.2 ps | `slice-closure` second round, trial sign-off |
 | top setup at SS, placed (ideal clock) | within 33 ps of the period | -8.5 ps | `top-spine-210`, cd35e99 |
 | top setup and hold, routed | no negative slack | -451.8 ps, hold -14.9 ps (open) | `top-spine-210`, cd35e99 |
 | clock insertion, port to every flop and SRAM pin | at most 650 ps | 640 ps (routed top) | `top-spine-210`, cd35e99 |
-| skew within a slice, SRAM pins included | at most 60 ps | 31 ps | `slice-closure`, 82e7f7e |
+| skew within a slice, SRAM pins included | at most 60 ps | 51.9 ps | `slice-closure` second round |
 | skew across the block | at most 120 ps | 106 ps (routed top) | `top-spine-210`, cd35e99 |
 | hold buffers | under 7% of cell area | slice 0.83%, top 3.9% | `slice-closure`, `top-spine-210` |
 | SLVT share | at most 35% of cells | slice 17.6%, block about 29% | `slice-closure`, `top-spine-210` |
-| static IR drop, slice share | at most 1.0% | 7.71% VSS, 3.03% VDD (open) | `slice-closure` sign-off, 82e7f7e |
+| static IR drop, slice share | at most 1.0% | 5.44% VSS, 2.45% VDD (open) | `slice-closure` second round, trial sign-off |
 | static IR drop, top share | at most 2.0% | not run | |
-| slice utilization | 62% | 63.5% routed | `slice-closure`, 82e7f7e |
+| slice utilization | 62% | 63.2% routed | `slice-closure` second round |
 | cells, slice | 35,000 estimated, 70,000 limit | 38,921 synthesized, 47,551 routed | `slice-closure`, 82e7f7e |
 | cells, top | 35,000 synthesized, 70,000 limit | 48,105 synthesized, 114,872 placed | `top-spine-210`, cd35e99 |
 
@@ -54,8 +54,8 @@ branches at both levels (100% of the slice's); the mutant bars at both levels (s
 RTL; the slice's DRC, LVS, routing, clocks, electrical, crossings and
 structure checks.
 
-Open: the slice's 16 reset-gated inputs (-10.0 ps) and its IR drop when fed
-only at the top's M7 crossings; the top's
+Open: the slice's last input path (-1.8 ps) and its IR drop when fed only at
+the top's M7 crossings; the top's
 detailed routing, timing after routing and whole sign-off; the outline ratio
 (1.45, because the spine is 210 um wide); the slice count rule of the review
 (R12) against the locked throughput goal; the top IR and flat timing across
