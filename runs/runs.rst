@@ -98,6 +98,17 @@ used. A dash means the run did not reach that figure.
      - 0
      - 27,650
      - 47,551
+   * - slice-closure, second round
+     - af9749f
+     - slice
+     - sign-off (trial)
+     - -1.8
+     - -0.002
+     - 5.2
+     - 0
+     - 0
+     - 27,650
+     - -
    * - top-spine-210
      - cd35e99
      - top
