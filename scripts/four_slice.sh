@@ -6,51 +6,70 @@ cd "$root"
 work=${BUILD:-build}/tb/four_slice
 threads=${THREADS:-4}
 floor=2500
-mkdir -p "$work"
 
-# the bench may not override parameters itself, so the override goes into a copy
-sed 's/^  mtc_top dut (/  mtc_top #(.NUM_SLICES(4)) dut (/' tb/mtc_tb.sv > "$work/mtc_tb_four.sv"
-if ! grep -q 'NUM_SLICES(4)' "$work/mtc_tb_four.sv"; then
-  echo "four_slice: the dut instance was not found in tb/mtc_tb.sv"
-  exit 1
-fi
+# FOUR_SLICE_LOGS judges the logs of an earlier run, or a hand-made bad one,
+# without building or running the bench
+logs=${FOUR_SLICE_LOGS:-}
+if [ -z "$logs" ]; then
+  logs=$work
+  mkdir -p "$work"
 
-# same sources as the sign-off bench, with the kit's clock gate modelled
-mapfile -t sources < <(python3 -c '
+  # the bench may not override parameters itself, so the override goes into a copy
+  sed 's/^  mtc_top dut (/  mtc_top #(.NUM_SLICES(4)) dut (/' tb/mtc_tb.sv > "$work/mtc_tb_four.sv"
+  if ! grep -q 'NUM_SLICES(4)' "$work/mtc_tb_four.sv"; then
+    echo "FAIL four-slice throughput: the dut instance was not found in tb/mtc_tb.sv"
+    exit 1
+  fi
+
+  # same sources as the sign-off bench, with the kit's clock gate modelled
+  mapfile -t sources < <(python3 -c '
 import json
 design = json.load(open("designs/mtc_top.json"))
 for name in design["files"] + design["bench"]["files"]:
     if name != "tb/mtc_tb.sv":
         print(name)
 ')
-sources+=(tb/cells/*.sv "$work/mtc_tb_four.sv")
+  sources+=(tb/cells/*.sv "$work/mtc_tb_four.sv")
 
-verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module mtc_tb -Mdir "$work/obj" "${sources[@]}" > "$work/build.log" 2>&1 || {
-  tail -20 "$work/build.log"
-  echo "four_slice: build failed"
-  exit 1
-}
+  verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module mtc_tb -Mdir "$work/obj" "${sources[@]}" > "$work/build.log" 2>&1 || {
+    tail -20 "$work/build.log"
+    echo "FAIL four-slice throughput: the bench did not build"
+    exit 1
+  }
+
+  for test in workload collide; do
+    "$work/obj/Vmtc_tb" +test=$test +slices=4 +period_ns=0.6667 > "$work/$test.log" 2>&1 || true
+  done
+fi
 
 status=0
 for test in workload collide; do
-  log=$work/$test.log
-  "$work/obj/Vmtc_tb" +test=$test +slices=4 +period_ns=0.6667 > "$log" 2>&1 || true
+  log=$logs/$test.log
+  if [ ! -f "$log" ]; then
+    echo "FAIL four-slice run $test: no log $log"
+    status=1
+    continue
+  fi
   grep -E '^(ERROR|workload:)' "$log" || true
   if [ "$(grep -v '^- ' "$log" | tail -1)" != "BENCH PASS" ]; then
-    echo "four_slice: run $test failed, see $log"
+    echo "FAIL four-slice run $test: the bench did not pass, see $log"
     status=1
   fi
 done
 
-rate=$(awk '$1 == "FIGURE" && $2 == "lookups_per_kcycle" {print $3}' "$work/workload.log")
-if [ -z "$rate" ]; then
-  echo "four_slice: the workload printed no figure"
+rate=$(awk '$1 == "FIGURE" && $2 == "lookups_per_kcycle" {print $3}' "$logs/workload.log" 2>/dev/null || true)
+if ! [[ "$rate" =~ ^[0-9]+$ ]]; then
+  echo "FAIL four-slice throughput: the workload printed no figure"
   exit 1
 fi
 echo "FIGURE lookups_per_kcycle $rate"
 if [ "$rate" -lt "$floor" ]; then
-  echo "four_slice: $rate lookups a kcycle, below $floor"
-  status=1
+  echo "FAIL four-slice throughput: $rate lookups a kcycle, below $floor"
+  exit 1
 fi
-exit $status
+if [ $status -ne 0 ]; then
+  echo "FAIL four-slice throughput: $rate lookups a kcycle, from a run that failed"
+  exit 1
+fi
+echo "PASS four-slice throughput: $rate lookups a kcycle (at least $floor)"
