@@ -23,6 +23,8 @@ help:
 -include model/model.mk
 -include flow/mtc_slice/slice.mk
 -include flow/mtc_top/top.mk
+-include scripts/targets.mk
+-include tools/scan_sim.mk
 
 # what CI runs, on a clean checkout
 SIGNOFF_OUT := $(BUILD)/signoff
