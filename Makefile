@@ -15,6 +15,7 @@ help:
 	@echo "make model            run the Murphi models and the performance model"
 	@echo "make slice-place      synthesize, floorplan and place mtc_slice"
 	@echo "make top-place        synthesize, floorplan and place mtc_top"
+	@echo "make flat-timing      flat timing of the top with its slices, four sessions"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          rebuild every level and run the whole sign-off"
 
@@ -25,6 +26,7 @@ help:
 -include flow/mtc_top/top.mk
 -include scripts/targets.mk
 -include tools/scan_sim.mk
+-include tools/flat.mk
 
 # what CI runs, on a clean checkout
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -1,0 +1,285 @@
+Flat timing of the top with its slices
+======================================
+
+The top's own timing sees each slice through its Liberty view. Flat timing
+reads the top's routed netlist with the slice's routed netlist in place of
+all eight ``gen_slice[k].u_slice`` instances, so that paths are timed from
+register to register across the slice edges, and the clock is traced from the
+``clk_core`` port down to every flop and SRAM of every slice.
+
+Method
+------
+
+Parasitics come from the two routed databases. ``flow/common/extract.tcl``
+reads one database, extracts it with the platform's ``rcx_patterns.rules``
+and writes its SPEF, and with it a netlist without taps and fillers, so that
+netlist and parasitics always come from the same layout.
+
+``flow/common/flat_timing.tcl`` then runs once for each mode and corner, with
+that corner's cell libraries and the SRAMs' typical view alone:
+
+#. The slice and top netlists are read and linked as ``mtc_top``. The run
+   stops if the top does not hold exactly eight linked ``mtc_slice``
+   instances.
+#. The top's SPEF is read as it is, and the slice's SPEF once for each
+   instance with ``read_spef -path``.
+#. The top's constraints for the mode are read after the parasitics, with the
+   clock tree taken as built and the clocks propagated, so that the port
+   budgets count from the extracted mean clock arrival. Reading the top's
+   SPEF again after the constraints, which set the output loads, changed no
+   slack.
+
+The session fails, and the make target with it, when an input is missing,
+when less than 99.9% of the loaded drivers of any instance or of the spine
+have parasitics (``FLAT_MIN_ANNOTATED``), or when any figure or table cell of
+the report has no value. Drivers that drive nothing (unused full-adder
+carries, spare tie cells and the tag SRAMs' ``rd_out[27]``, 146 in each slice
+and 25 in the spine) have no wire and are left out of the count.
+
+The report of each session holds the following figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - figure
+     - meaning
+   * - setup WNS, TNS
+     - worst and total negative setup slack of the whole design
+   * - hold WNS
+     - worst hold slack of the whole design
+   * - unconstrained
+     - endpoints that the constraints do not time (``check_setup``)
+   * - sinks
+     - flop and SRAM clock pins on ``clk_core`` inside the instance
+   * - insertion min, mean, max
+     - late rising-edge arrival at those pins from the ``clk_core`` port,
+       with the 5% derate
+   * - into, out
+     - worst slack of the paths that enter the instance through one of its
+       input pins, or leave it through an output pin
+   * - within
+     - worst slack of the paths that start and end at registers, SRAMs or
+       clock gates of the instance
+
+The spine is everything outside the slices, its ports included. Paths into
+the spine are those that leave a slice and end in the spine or at a top
+output, and paths out of it start in the spine or at a top input and enter
+a slice.
+
+Running
+-------
+
+The make include ``tools/flat.mk`` holds the targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - ``flat-extract``
+     - SPEF and netlist of both levels in ``FLAT_OUT/parasitics``
+   * - ``flat-func-SS`` and the other three sessions
+     - one session, shown as ``FLAT_OUT/MODE_CORNER/flat.txt``
+   * - ``flat-timing``
+     - all four sessions and ``FLAT_OUT/flat.txt``, their tables side by side
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - variable
+     - default
+   * - ``FLAT_OUT``
+     - ``build/flat``
+   * - ``FLAT_SLICE_DB``
+     - ``$(SLICE_OUT)/routed.odb``
+   * - ``FLAT_TOP_DB``
+     - ``$(TOP_OUT)/routed.odb``
+   * - ``FLAT_MIN_ANNOTATED``
+     - 99.9 (percent of loaded drivers)
+   * - ``FLAT_CMD``
+     - the place-and-route tool, which times the flat design; OpenSTA runs the
+       same script
+
+Each session folder holds ``flat.txt`` and the same figures as
+``summary.csv`` and ``instances.csv``, the five worst setup and hold paths
+(``paths.rpt``), the unconstrained endpoints and the drivers left without
+parasitics. The tool that runs each step is named in ``tools/README.rst``.
+
+Development run
+---------------
+
+The run paired the slice layout ``build/mtc_slice_b3`` (routed at 05:08,
+no router violations) with the top of ``build/mtc_top_flow/timed`` (routed at
+04:23). The top is not cleanly routed: its detailed routing was stopped at
+23 minutes with 32,309 violations, and extraction warned of metal that touches
+another net. The top was also laid out against the slice views of 03:32, not
+against this slice layout. The ports are the same, so the flat design links,
+but the top's wires end where the earlier abstract had its pins. The numbers
+below therefore describe the method more than the design.
+
+.. code-block:: text
+
+   make FLAT_OUT=build/h3 FLAT_SLICE_DB=build/mtc_slice_b3/routed.odb \
+     FLAT_TOP_DB=build/mtc_top_flow/timed/routed.odb flat-timing
+
+The flat design has 496,859 leaf cells. Extraction took 2.5 s for the slice
+and 17 s for the top (2.0 GB). Each session took 16 to 23 s on four threads
+over two runs, with a peak of 2.8 GB, and every loaded driver had its
+parasitics (47,200 in each slice and 128,058 in the spine).
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - unconstrained
+     - time (s)
+     - memory (MB)
+   * - func SS
+     - -425.3
+     - -49,426.9
+     - +17.2
+     - 31
+     - 20
+     - 2,769
+   * - func FF
+     - -165.3
+     - -1,039.3
+     - -15.7
+     - 31
+     - 23
+     - 2,769
+   * - shift SS
+     - -41.8
+     - -52.4
+     - +17.2
+     - 31
+     - 21
+     - 2,763
+   * - shift FF
+     - +187.2
+     - 0.0
+     - -15.7
+     - 31
+     - 21
+     - 2,764
+
+Insertion and slack by instance in the functional mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - SS insertion min / mean / max
+     - SS setup in / out / within
+     - FF insertion min / mean / max
+     - FF hold in / out / within
+   * - ``gen_slice[0]``
+     - 583.8 / 609.2 / 635.7
+     - +47.4 / +6.6 / -1.3
+     - 416.6 / 430.9 / 449.2
+     - +21.7 / +76.0 / +5.6
+   * - ``gen_slice[1]``
+     - 583.9 / 609.3 / 635.8
+     - +2.8 / +5.3 / -1.3
+     - 416.6 / 430.8 / 449.2
+     - +54.9 / +82.3 / +5.6
+   * - ``gen_slice[2]``
+     - 582.1 / 607.5 / 634.0
+     - +102.9 / -86.3 / -1.3
+     - 415.4 / 429.7 / 448.1
+     - -15.7 / +57.5 / +5.6
+   * - ``gen_slice[3]``
+     - 581.6 / 607.0 / 633.5
+     - +86.0 / -29.5 / -1.3
+     - 414.9 / 429.1 / 447.5
+     - +17.9 / +44.9 / +5.6
+   * - ``gen_slice[4]``
+     - 558.0 / 583.4 / 609.9
+     - +74.9 / +8.7 / -1.3
+     - 396.8 / 411.1 / 429.4
+     - +33.6 / +37.4 / +5.6
+   * - ``gen_slice[5]``
+     - 561.3 / 586.7 / 613.2
+     - +38.9 / -21.3 / -1.3
+     - 400.5 / 414.8 / 433.2
+     - +15.5 / +34.1 / +5.6
+   * - ``gen_slice[6]``
+     - 557.0 / 582.4 / 608.9
+     - +112.4 / -42.3 / -1.3
+     - 396.1 / 410.3 / 428.7
+     - -1.2 / +53.0 / +5.6
+   * - ``gen_slice[7]``
+     - 556.3 / 581.7 / 608.2
+     - -25.5 / -59.7 / -1.3
+     - 395.6 / 409.9 / 428.2
+     - +11.6 / +56.7 / +5.6
+   * - spine
+     - 543.1 / 580.5 / 640.4
+     - -86.3 / -25.5 / -425.3
+     - 367.6 / 395.8 / 438.2
+     - +34.1 / -15.7 / +0.7
+
+Each slice has 14,467 sinks (14,457 flops and 10 SRAMs) and the spine 15,690.
+The latest sink is a spine flop at 640.4 ps, within the 650 ps insertion
+limit. Hold in the shift mode equals that of the functional mode at both
+corners, and setup there has 6.6 ns or more of slack across every slice edge.
+
+Findings
+--------
+
+The worst setup paths are the spine's own ``rsp_data`` and ``bvh_out_data``
+port paths (-425.3 ps at SS), as in the top's own timing. The return lanes
+out of the slices miss by up to 86.3 ps (``u_return.ret_data`` of
+``gen_slice[2]`` to the head's lane registers), and the request lanes into
+``gen_slice[7]`` by 25.5 ps. Inside the slices, setup is -1.3 ps at SS on
+``lane_valid[1]`` to ``u_input.entries[32]`` in all eight copies.
+
+Hold fails at FF on the fill broadcast into two slices, by 15.7 ps from
+``u_mid.fil_data`` into ``gen_slice[2]`` and by 1.2 ps from
+``u_foot.u_fill.held_data`` into ``gen_slice[6]``. Inside the slices, hold
+is +5.6 ps at FF, where the slice's own sign-off of the same layout reads
++5.2 ps, so flat timing found nothing worse inside this slice.
+
+With the top's Liberty view of the slice, the top's route stage read
+-451.8 ps of setup and -14.9 ps of hold. The view places the slice registers
+at 534 to 597 ps at SS, while flat timing puts them at 556 to 636 ps. This
+slice layout's own tree (207 to 252 ps at SS) is longer than that of the
+views the top was balanced to.
+
+The reset inputs miss their 666.7 ps bound by 25.8 ps in the functional mode
+and by 41.8 ps in the shift mode at SS (``rst_core_n`` to
+``u_foot.u_reset.mid_rst_n``). The input delay counts from the reference pin
+of the mean clock arrival (625.3 ps in the shift mode), and
+``-ignore_clock_latency`` does not remove it.
+
+The 31 unconstrained endpoints are the inputs ``csr_addr[1:0]`` and
+``csr_wdata[31:3]``, which drive nothing.
+
+OpenSTA as a check
+------------------
+
+The same script was run in OpenSTA (``sta``, by ``FLAT_CMD``) for the
+functional mode at FF. It took 19 minutes and 9.0 GB, against about 20 s and
+2.8 GB. Insertion and the slack within and across every slice edge agreed to
+within 0.3 ps, but for the paths out of ``gen_slice[7]`` (hold +58.8 against
++56.7 ps). Port paths differ, because the two timers resolve the reference pin
+of the mean clock arrival differently. OpenSTA reads setup at -123.1 ps (TNS
+-409.3 ps) on ``bvh_out_data[478]``, where the place-and-route tool reads
+-165.3 ps. OpenSTA's reference arrival there is 418.1 ps, against 361.7 ps
+plus 14.2 ps of reconvergence credit. OpenSTA counts no unconstrained
+endpoints, since the unused inputs end no path. Sign-off times in OpenROAD,
+whose timer is OpenSTA, so its port figures are the ones to hold the top to.
+
+Not checked
+-----------
+
+Crosstalk is not timed, because the extraction hands coupling to the timer
+as capacitance to ground. Only SS and FF were run, and the typical corner
+was not. The figures were not compared with a sign-off run of the top, whose
+routing is not finished.
