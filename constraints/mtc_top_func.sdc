@@ -105,7 +105,9 @@ set_input_delay {*}$csr -max 0 [get_ports rst_csr_n]
 set_input_delay {*}$csr -min 0 [get_ports rst_csr_n]
 # The resets are asynchronous at the ports and enter through two-flop
 # synchronizers, so each is bounded to one core period.
-set_max_delay 666.7 -ignore_clock_latency -from [get_ports {rst_core_n rst_csr_n}]
+# The ports' input delay already holds the mean clock arrival, so the bound
+# keeps the clock latency of both ends.
+set_max_delay 666.7 -from [get_ports {rst_core_n rst_csr_n}]
 # asynchronous reset ports, no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_core_n rst_csr_n}]
 

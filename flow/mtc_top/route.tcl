@@ -26,6 +26,7 @@ if {[flow_env TOP_ROUTE_TIME] ne ""} {
 }
 detailed_route -output_drc [flow_path reports/route_drc.rpt] -bottom_routing_layer $min_layer \
   -top_routing_layer $max_layer -droute_end_iter 64 {*}$route_limit
+flow_hook routed
 filler_placement [flow_env FLOW_FILL_CELLS]
 check_placement
 

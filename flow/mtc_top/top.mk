@@ -59,9 +59,9 @@ $(eval $(call top_key,synth,$(TOP_SOURCES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLI
   $(TOOLS_DIR)/synth.tcl flow/common/asap7.mk,$(SYNTH_EFFORT) $(ASAP7_LIBS_SS) $(ASAP7_DONT_USE)))
 $(eval $(call top_key,floorplan,$(TOP_OUT)/keys/synth.key $(TOP_COMMON) $(TOP_DIR)/floorplan.tcl \
   $(TOP_DIR)/pins.tcl $(TOP_DIR)/pdn.tcl $(TOP_DIR)/scan_swap.tcl,$(TOP_SETTINGS)))
-$(eval $(call top_key,place,$(TOP_OUT)/keys/floorplan.key $(TOP_COMMON) $(TOP_DIR)/place.tcl \
+$(eval $(call top_key,place,$(TOP_OUT)/keys/floorplan.key $(TOP_COMMON) $(PNR_HOOKS) $(TOP_DIR)/place.tcl \
   $(TOP_DIR)/scan.tcl,$(TOP_SETTINGS)))
-$(eval $(call top_key,congestion,$(TOP_OUT)/keys/place.key $(TOP_COMMON) $(TOP_DIR)/congestion.tcl,))
+$(eval $(call top_key,congestion,$(TOP_OUT)/keys/place.key $(TOP_COMMON) $(PNR_HOOKS) $(TOP_DIR)/congestion.tcl,))
 $(eval $(call top_key,cts,$(TOP_OUT)/keys/place.key $(TOP_COMMON) $(PNR_HOOKS) $(TOP_DIR)/cts.tcl \
   $(TOP_DIR)/trunk.tcl $(TOP_DIR)/clock_report.tcl $(TOP_SLICE_LIB_FF),$(TOP_CTS_SETTINGS)))
 $(eval $(call top_key,global_route,$(TOP_OUT)/keys/cts.key $(TOP_COMMON) $(PNR_HOOKS) \
