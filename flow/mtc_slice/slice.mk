@@ -16,8 +16,14 @@ SLICE_WIDTH ?= 158
 SLICE_HEIGHT ?= 175
 SLICE_PLACE_DENSITY ?= 0.55
 
-# abstract and timing views from placed, cts or routed
-SLICE_VIEW_STAGE ?= placed
+# final layout for sign-off: the routed database, or the ECO round on it
+SLICE_FINAL_STAGE ?= routed
+
+# abstract and timing views from placed, cts or the final stage
+# Views of the placed slice have no clock tree, so their clock pin carries
+# every flop (2.7 pF) and the top's trunk cannot drive it. The top is built
+# from the final stage's views.
+SLICE_VIEW_STAGE ?= $(SLICE_FINAL_STAGE)
 SLICE_VIEW_KEY = $(patsubst placed,place,$(patsubst routed,route,$(SLICE_VIEW_STAGE)))
 
 SLICE_SETTINGS = SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT) \
@@ -86,9 +92,6 @@ $(SLICE_OUT)/routed.odb: $(SLICE_OUT)/keys/route.key $(SLICE_OUT)/cts.odb
 
 $(SLICE_OUT)/eco.odb: $(SLICE_OUT)/keys/eco.key $(SLICE_OUT)/routed.odb
 	@echo "slice: $@"; $(SLICE_ENV) $(PNR_CMD) -log $(SLICE_OUT)/eco.log $(SLICE_DIR)/eco.tcl
-
-# final layout for sign-off: the routed database, or the ECO round on it
-SLICE_FINAL_STAGE ?= routed
 
 $(SLICE_OUT)/final.def: $(SLICE_OUT)/$(SLICE_FINAL_STAGE).odb
 	cp $(SLICE_OUT)/$(SLICE_FINAL_STAGE).def $@

@@ -15,7 +15,7 @@ flow_read_sdc [flow_env SLICE_VIEWS_SDC]
 if {$stage ne "placed"} {
   set_propagated_clock [all_clocks]
 }
-if {$stage eq "routed"} {
+if {$stage in {routed eco}} {
   extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
 } else {
   estimate_parasitics -placement
