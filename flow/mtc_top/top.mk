@@ -47,9 +47,10 @@ TOP_COMMON := flow/common/flow.tcl flow/common/scan.tcl $(TOP_DIR)/setup.tcl
 # stage keys
 # A key holds a digest of a stage's inputs and of the key before it, and is
 # rewritten only when that digest changes, so a stage reruns only when its
-# inputs changed.
+# inputs changed. The slice's views are made before the first key is taken,
+# since a key taken without them changes once they exist.
 define top_key
-$(TOP_OUT)/keys/$(1).key: top-always $(filter %.key,$(2))
+$(TOP_OUT)/keys/$(1).key: top-always $(filter %.key %.lef,$(2))
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top $(1): inputs changed"; fi
