@@ -46,22 +46,32 @@ ci-function:
 	test $$top = 0 && test $$slice = 0
 	scripts/four_slice.sh
 
-# the slice to GDS, the top through its clock tree; the top's detailed routing
-# does not converge yet and runs outside CI
-ci-flow: slice-gds top-cts
+# both levels to GDS
+# Each level runs alone, on the thread count that its recorded runs used, so
+# that CI repeats them exactly.
+FLOW_THREADS ?= 8
+
+ci-flow:
+	$(MAKE) slice-gds TOOL_THREADS=$(FLOW_THREADS)
+	$(MAKE) top-gds TOOL_THREADS=$(FLOW_THREADS)
 
 ci-equiv: ci-flow
 	$(MAKE) slice-equiv
-	$(MAKE) top-equiv TOP_EQUIV_NETLIST=$(TOP_OUT)/cts.v
+	$(MAKE) top-equiv TOP_EQUIV_NETLIST=$(TOP_OUT)/routed.v
 
 ci-early: ci-flow
 	signoff run signoff/mtc_slice.toml --early $(SLICE_OUT)/placed.def --out $(SIGNOFF_OUT)/ci_slice_early
 	signoff run signoff/mtc_top.toml --early $(TOP_OUT)/placed.def --out $(SIGNOFF_OUT)/ci_top_early
 
 ci-checks: ci-flow
-	$(MAKE) slice-check slice-check-bad top-check slice-scripts slice-scripts-bad
+	$(MAKE) slice-check slice-check-bad top-check slice-scripts slice-scripts-bad top-scripts-bad
+	$(MAKE) scan-shift-slice scan-shift-top scan-shift-bad
 
 # every level from a clean checkout to GDS, then the whole sign-off and the project's scripts
-signoff: slice-gds slice-scripts top-gds top-check
+signoff:
+	$(MAKE) slice-gds TOOL_THREADS=$(FLOW_THREADS)
+	$(MAKE) top-gds TOOL_THREADS=$(FLOW_THREADS)
+	$(MAKE) slice-scripts top-check
 	signoff run signoff/mtc_slice.toml -j 8 --out $(SIGNOFF_OUT)/mtc_slice
-	signoff run signoff/mtc_top.toml -j 8 --out $(SIGNOFF_OUT)/mtc_top
+	signoff run signoff/mtc_top.toml -j 4 --out $(SIGNOFF_OUT)/mtc_top
+	$(MAKE) top-scripts flat-timing scan-shift
