@@ -307,6 +307,7 @@ module mtc_tb;
   lookup_t outstanding [logic [RAY_W+1:0]];
   int unsigned inflight_key [logic [KEY_W-1:0]];
   int unsigned last_return_cycle = 0;
+  int unsigned watched_return [logic [RAY_W+1:0]];
 
   // decoder model
   fill_t decoder_queue [$];
@@ -652,6 +653,9 @@ module mtc_tb;
         if (latency != HIT_LATENCY) begin
           fail($sformatf("hit latency %0d cycles on port %0d for slice %0d, expected %0d", latency, port, slice_of(entry.key), HIT_LATENCY));
         end
+      end
+      if (watched_return.exists({2'(port), tag})) begin
+        watched_return[{2'(port), tag}] = cycle;
       end
       seen_returns++;
       if (hit) begin
@@ -1214,6 +1218,11 @@ module mtc_tb;
     check_counters("workload");
   endtask
 
+  // three slices that queue a return for one port in the same cycle, in groups that put
+  // neighbouring slices at every step of the arbiter's rotation
+  localparam int RETURN_GROUPS [4][3] = '{'{0, 5, 2}, '{6, 3, 1}, '{0, 1, 2}, '{4, 5, 7}};
+  localparam int ROTATION_STEPS = 8;
+
   task automatic test_latency();
     logic [KEY_W-1:0] keys [PORTS][8];
     int unsigned first;
@@ -1252,10 +1261,63 @@ module mtc_tb;
       fail("all ports to all slices: returns missing");
     end
 
+    // three slices to one port, at every port and rotation step
+    for (int trial = 0; trial < PORTS * $size(RETURN_GROUPS) * ROTATION_STEPS; trial++) begin
+      int group [3];
+      foreach (group[index]) begin
+        group[index] = RETURN_GROUPS[(trial / ROTATION_STEPS) % $size(RETURN_GROUPS)][index] % slices;
+      end
+      three_returns(trial / ($size(RETURN_GROUPS) * ROTATION_STEPS), group, trial % ROTATION_STEPS,
+                    '{keys[0][group[0]], keys[0][group[1]], keys[0][group[2]]});
+    end
+
     for (int slice = 0; slice < slices; slice++) begin
       hammer_slice(slice, keys[0][slice]);
     end
     check_counters("latency");
+  endtask
+
+  // Hits for the other ports are queued ahead of the lookup in two of the three slices, so that
+  // all three lookups reach compare together. Those hits leave earlier, on other ports.
+  // How soon the arbiter acts on a return that found its port taken is left open, so the wait
+  // before the second return is not checked. The second and third wait for the port from the
+  // same cycle, and the arbiter grants a port to some slice in every cycle in which a count is
+  // pending for it, so the third must follow the second in the next cycle.
+  task automatic three_returns(input int port, input int group [3], input int phase,
+                               input logic [KEY_W-1:0] resident [3]);
+    int others [$];
+    logic [RAY_W+1:0] watched [3];
+    int unsigned seen [$];
+
+    for (int other = 0; other < PORTS; other++) begin
+      if (other != port) begin
+        others.push_back(other);
+      end
+    end
+    while (cycle % ROTATION_STEPS != phase) begin
+      core_wait(1);
+    end
+    watched_return.delete();
+    for (int step = 0; step < 3; step++) begin
+      for (int index = 0; index < 3 - step; index++) begin
+        send(others[index], resident[step], EXPECT_HIT, 1'b0);
+      end
+      core_wait(1);
+      watched[step] = {2'(port), push_request(port, resident[step], EXPECT_HIT, 1'b0)};
+      watched_return[watched[step]] = 0;
+    end
+    wait_quiet("three slices to one port");
+
+    foreach (watched[index]) begin
+      seen.push_back(watched_return[watched[index]]);
+    end
+    seen.sort();
+    if (seen[0] == 0) begin
+      fail($sformatf("three slices to port %0d: a return was not seen", port));
+    end else if (seen[2] != seen[1] + 1) begin
+      fail($sformatf("three slices to port %0d: third return %0d cycles after the second, expected 1 (slices %0d %0d %0d, returns at %0d %0d %0d)",
+                     port, seen[2] - seen[1], group[0], group[1], group[2], seen[0], seen[1], seen[2]));
+    end
   endtask
 
   // four ports on one idle slice: its 16 request credits and the two places of each port buffer
@@ -1424,6 +1486,7 @@ module mtc_tb;
   // the next line written in every slice carries a wrong parity bit
   task automatic test_parity();
     logic [KEY_W-1:0] keys [$];
+    logic [KEY_W-1:0] bad [2][8];
     logic [31:0] status;
 
     csr_write_reg(ADDR_CTRL, CTRL_INJECT, 1'b0);
@@ -1448,6 +1511,37 @@ module mtc_tb;
       lookup_one((slice + 2) % PORTS, keys[slice], EXPECT_HIT, "parity refill");
     end
     check_counters("parity");
+
+    // Two bad lines in every slice, read beside a full miss table between new keys that replay.
+    // The failed hits come back to the replay queue while four new keys already wait in it, which
+    // takes the queue to its last place.
+    for (int copy = 0; copy < 2; copy++) begin
+      csr_write_reg(ADDR_CTRL, CTRL_INJECT, 1'b0);
+      for (int slice = 0; slice < slices; slice++) begin
+        bad[copy][slice] = fresh_key(slice, 2 * slice + copy);
+        lookup_one(slice % PORTS, bad[copy][slice], EXPECT_MISS, "second parity fill");
+      end
+    end
+    replay_rule = REPLAYS_SOME;
+    for (int slice = 0; slice < slices; slice++) begin
+      decoder_hold = 1;
+      for (int index = 0; index < MISS_ENTRIES; index++) begin
+        send(index % PORTS, fresh_key(slice, 20 + index), EXPECT_MISS, 1'b0);
+      end
+      core_wait(40);
+      send(0, fresh_key(slice, 40), EXPECT_MISS, 1'b0);
+      send(1, fresh_key(slice, 41), EXPECT_MISS, 1'b0);
+      send(2, bad[0][slice], EXPECT_MISS, 1'b0);
+      send(3, bad[1][slice], EXPECT_MISS, 1'b0);
+      core_wait(1);
+      send(0, fresh_key(slice, 42), EXPECT_MISS, 1'b0);
+      send(1, fresh_key(slice, 43), EXPECT_MISS, 1'b0);
+      expect_parity += 2;
+      core_wait(40);
+      decoder_hold = 0;
+      wait_quiet("two bad lines beside a full miss table");
+    end
+    check_counters("two bad lines beside a full miss table");
   endtask
 
   task automatic test_merge();
@@ -1589,6 +1683,35 @@ module mtc_tb;
     $display("rays on port 0: %0d returns in %0d cycles", seen_returns - returns_before, cycle - sent_at);
     wait_quiet("rays on port 0");
     check_counters("rays on port 0");
+
+    // Four rays of a held key wait in the replay queue of slice 1, so no lookup leaves its input
+    // queue, and hits from ports 1 to 3 fill that queue until the fill. A lookup from the input
+    // queue needs fewer than four replays waiting or in flight, so none of the hits may return
+    // before it. Each round moves the input queue on by 25 entries, so over 16 rounds the full
+    // queue ends once at each of its entries.
+    resident = fresh_key(1 % slices, 2);
+    lookup_one(1, resident, EXPECT_MISS, "input queue resident");
+    for (int round = 0; round < SLICE_CREDITS; round++) begin
+      decoder_hold = 1;
+      key = fresh_key(1 % slices, 3 + round);
+      for (int ray = 0; ray < 2 * PORTS; ray++) begin
+        send(ray % PORTS, key, ray < PORTS ? EXPECT_MISS : EXPECT_HIT, 1'b0);
+      end
+      core_wait(40);
+      returns_before = seen_returns;
+      for (int index = 0; index < SLICE_CREDITS; index++) begin
+        send(1 + index % 3, resident, EXPECT_HIT, 1'b0);
+      end
+      core_wait(40);
+      if (seen_returns != returns_before) begin
+        fail($sformatf("full input queue, round %0d: %0d hits returned past four waiting replays", round,
+                       seen_returns - returns_before));
+      end
+      decoder_hold = 0;
+      wait_quiet("full input queue");
+      lookup_one(0, resident, EXPECT_HIT, "full input queue, one entry on");
+    end
+    check_counters("full input queue");
   endtask
 
   // the cases where requests meet on one key or one set
