@@ -1,19 +1,26 @@
 #!/usr/bin/env python3
 """Print the slice's [power] feed points for signoff/mtc_slice.toml.
 
-The top's M7 straps cross the slice at fixed fractions of its width (VDD at
-1/8, 3/8, 5/8 and 7/8, VSS at 1/4, 1/2 and 3/4). Every crossing with one of
-the slice's own M6 straps of the same net is a feed point.
+The top's M7 straps cross the slice in VDD and VSS pairs 1.28 um apart,
+centred at the distances below from either edge of the slice, with VDD on
+the side nearer that edge. Every crossing with one of the slice's own M6
+straps of the same net is a feed point.
 """
 
 import argparse
 import re
 import sys
 
-STRAP_FRACTIONS = {
-    "VDD": (1 / 8, 3 / 8, 5 / 8, 7 / 8),
-    "VSS": (2 / 8, 4 / 8, 6 / 8),
-}
+PAIR_CENTRES = (7.96, 24.60, 41.88, 61.72)
+PAIR_SPACING = 1.28
+
+
+def strap_positions(width):
+    positions = {"VDD": [], "VSS": []}
+    for centre in PAIR_CENTRES:
+        for net, x in (("VDD", centre - PAIR_SPACING / 2), ("VSS", centre + PAIR_SPACING / 2)):
+            positions[net] += [x, width - x]
+    return positions
 
 
 def read_def(path):
@@ -42,10 +49,9 @@ def read_def(path):
 
 def feed_points(width, straps):
     points = {}
-    for net, fractions in STRAP_FRACTIONS.items():
+    for net, positions in strap_positions(width).items():
         found = []
-        for fraction in fractions:
-            x = fraction * width
+        for x in positions:
             for ax, ay, bx, by in straps.get(net, []):
                 if ay == by and min(ax, bx) <= x <= max(ax, bx):
                     found.append((x, ay))

@@ -16,8 +16,9 @@ SLICE_WIDTH ?= 158
 SLICE_HEIGHT ?= 175
 SLICE_PLACE_DENSITY ?= 0.55
 
-# final layout for sign-off: the routed database, or the ECO round on it
-SLICE_FINAL_STAGE ?= routed
+# final layout for sign-off: the ECO round on the routed database, which
+# clocks input registers that lack setup slack later
+SLICE_FINAL_STAGE ?= eco
 
 # abstract and timing views from placed, cts or the final stage
 # Views of the placed slice have no clock tree, so their clock pin carries

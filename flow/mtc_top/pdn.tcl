@@ -22,15 +22,23 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.1 0.1}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices: M7 straps that cross every M6 strap of the slice
-# Seven straps an eighth of the slice's width apart, symmetric about its
-# centre line and starting and ending with VDD, so a mirrored slice sees the
-# same net at the same slice coordinate (15 to 105 um on a 120 um slice).
-set strap_step [expr {$slice_width / 8.0}]
+# VDD and VSS straps stand in pairs 1.28 um apart, over the tag stack, the
+# outer data column and the logic between, so no macro's current runs far
+# along M6. The pairs are mirrored about the slice's centre line, so an MY
+# slice sees the same net at the same slice coordinate as an R0 one.
+# The slice's drop analysis keeps a node every 0.64 um along each M6 strap
+# and loses a feed point whose crossing holds none, so on the 158 um slice
+# every strap and its mirror image lie within 0.04 um of such a node.
+set pair_centres {7.96 24.60 41.88 61.72}
 define_pdn_grid -name slice -macro -cells mtc_slice -orient {R0 MY} -voltage_domains CORE
-add_pdn_stripe -grid slice -layer M7 -nets VDD -width 0.544 -pitch [expr {2 * $strap_step}] \
-  -offset $strap_step -number_of_straps 4
-add_pdn_stripe -grid slice -layer M7 -nets VSS -width 0.544 -pitch [expr {2 * $strap_step}] \
-  -offset [expr {2 * $strap_step}] -number_of_straps 3
+foreach centre $pair_centres {
+  foreach net {VDD VSS} x [list [expr {$centre - 0.64}] [expr {$centre + 0.64}]] {
+    add_pdn_stripe -grid slice -layer M7 -nets $net -width 0.544 -offset $x \
+      -pitch $slice_width -number_of_straps 1
+    add_pdn_stripe -grid slice -layer M7 -nets $net -width 0.544 -offset [expr {$slice_width - $x}] \
+      -pitch $slice_width -number_of_straps 1
+  }
+}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch {0.1 0.1}
 
