@@ -25,3 +25,10 @@ EQ_REF_CMD = $(SYNTH_TOOL) ref --threads $(TOOL_THREADS)
 
 # options of laypnr's own, sourced by the flow scripts of both levels
 PNR_HOOKS := $(TOOLS_DIR)/pnr_hooks.tcl
+
+# timer of the flow gate's sessions: OpenROAD itself, on the DEF
+# laypnr timed output ports against the reference pins of their budgets 20 ps
+# and more apart from sign-off's timer: on the routed slice ret_tag[15] had
+# -5.8 ps of setup slack in laypnr and +14.2 ps at sign-off, and mis_hash[19]
+# -1.7 ps of hold at FF against +9.9 ps.
+GATE_CMD = openroad -threads $(TOOL_THREADS) -no_splash -no_init -exit
