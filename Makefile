@@ -27,6 +27,7 @@ help:
 -include scripts/targets.mk
 -include tools/scan_sim.mk
 -include tools/flat.mk
+-include scripts/gate.mk
 
 # what CI runs, on a clean checkout
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -64,7 +65,9 @@ ci-early: ci-flow
 	signoff run signoff/mtc_top.toml --early $(TOP_OUT)/placed.def --out $(SIGNOFF_OUT)/ci_top_early
 
 ci-checks: ci-flow
-	$(MAKE) slice-check slice-check-bad top-check slice-scripts slice-scripts-bad top-scripts-bad
+	$(MAKE) slice-check slice-check-bad top-check slice-scripts slice-scripts-bad top-scripts-bad gate-bad
+	$(MAKE) slice-gate
+	$(MAKE) top-gate
 	$(MAKE) scan-shift-slice scan-shift-top scan-shift-bad
 
 # every level from a clean checkout to GDS, then the whole sign-off and the project's scripts

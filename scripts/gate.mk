@@ -9,8 +9,8 @@ GATE_MODES := func shift
 GATE_CORNERS := SS FF
 GATE_SESSIONS := $(foreach mode,$(GATE_MODES),$(foreach corner,$(GATE_CORNERS),$(mode)_$(corner)))
 
-GATE_SLICE_DB ?= $(SLICE_OUT)/routed.def
-GATE_SLICE_DRC ?= $(dir $(GATE_SLICE_DB))reports/route_drc.rpt
+GATE_SLICE_DB ?= $(SLICE_OUT)/$(SLICE_FINAL_STAGE).def
+GATE_SLICE_DRC ?= $(SLICE_OUT)/reports/$(patsubst routed,route,$(SLICE_FINAL_STAGE))_drc.rpt
 GATE_SDC_mtc_slice_func = $(SLICE_SDC)
 GATE_SDC_mtc_slice_shift = $(SLICE_SHIFT_SDC)
 
@@ -38,10 +38,13 @@ gate_session = echo "gate $(1): $(4)"; start=$$(date +%s); \
 
 # every session of a level, then the judge on their facts, the router's
 # report and the pending list
+# The first session extracts, and the other three read its parasitics side by
+# side.
 define gate_level
 	@mkdir -p $(GATE_OUT)/$(1)
 	@rm -f $(GATE_OUT)/$(1)/facts_*.txt $(GATE_OUT)/$(1)/gate_*.log $(GATE_OUT)/$(1)/parasitics.spef
-	@$(foreach session,$(GATE_SESSIONS),$(call gate_session,$(1),$(2),$(3),$(session),$(GATE_OUT)/$(1)/parasitics.spef))
+	@$(call gate_session,$(1),$(2),$(3),$(firstword $(GATE_SESSIONS)),$(GATE_OUT)/$(1)/parasitics.spef)
+	@$(foreach session,$(wordlist 2,$(words $(GATE_SESSIONS)),$(GATE_SESSIONS)),	  ( $(call gate_session,$(1),$(2),$(3),$(session),$(GATE_OUT)/$(1)/parasitics.spef) ) & ) wait
 	@$(PYTHON) scripts/flow_gate.py --level $(1) --pending $(GATE_PENDING) --drc $(4) \
 	  $(foreach session,$(GATE_SESSIONS),--session $(subst _, ,$(session)) \
 	    $(GATE_OUT)/$(1)/facts_$(session).txt $(GATE_OUT)/$(1)/gate_$(session).log) \
