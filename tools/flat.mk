@@ -2,7 +2,7 @@
 # laypnr times the flat design in about 20 s and 2.8 GB a session. sta runs the same
 # script (FLAT_CMD="sta -threads 4 -no_splash -no_init -exit") in 19 minutes and 9 GB.
 FLAT_OUT ?= $(BUILD)/flat
-FLAT_SLICE_DB ?= $(SLICE_OUT)/routed.odb
+FLAT_SLICE_DB ?= $(SLICE_OUT)/$(SLICE_FINAL_STAGE).odb
 FLAT_TOP_DB ?= $(TOP_OUT)/routed.odb
 FLAT_CMD ?= $(PNR_CMD)
 FLAT_MIN_ANNOTATED ?= 99.9

@@ -4,7 +4,7 @@ TOOL_THREADS ?= 4
 PYTHON ?= python3
 SIM_TOOL ?= poppy
 
-SCAN_SLICE_NETLIST ?= $(SLICE_OUT)/routed.v
+SCAN_SLICE_NETLIST ?= $(SLICE_OUT)/$(SLICE_FINAL_STAGE).v
 SCAN_TOP_NETLIST ?= $(TOP_OUT)/routed.v
 SCAN_DIR ?= build/scan_shift
 SCAN_KIT ?= $(ASAP7_DIR)/verilog/stdcell
