@@ -58,7 +58,7 @@ $(eval $(call slice_key,cts,place,$(SLICE_COMMON) $(SLICE_DIR)/cts.tcl,))
 $(eval $(call slice_key,route,cts,$(SLICE_COMMON) $(SLICE_DIR)/route.tcl,))
 $(eval $(call slice_key,eco,route,$(SLICE_COMMON) $(SLICE_DIR)/eco.tcl,))
 
-.PHONY: slice-always slice-synth slice-floorplan slice-place slice-picture slice-views \
+.PHONY: slice-always slice-synth slice-floorplan slice-place slice-picture slice-final-picture slice-views \
   slice-check slice-check-bad slice-cts slice-route slice-eco slice-gds slice-all
 
 # synthesis
@@ -117,6 +117,13 @@ $(SLICE_OUT)/placed.png: $(SLICE_OUT)/placed.odb
 	  $(VIEW_CMD) flow/common/picture.tcl
 
 slice-picture: $(SLICE_OUT)/placed.png
+
+# picture of the final layout
+$(SLICE_OUT)/final.png: $(SLICE_OUT)/final.def
+	@echo "slice: $@"; LAYOUT_LEFS="$(ASAP7_LEFS)" LAYOUT_DEF=$(SLICE_OUT)/final.def LAYOUT_IMAGE=$@ \
+	  $(VIEW_CMD) flow/common/picture.tcl
+
+slice-final-picture: $(SLICE_OUT)/final.png
 
 # floorplan and scan rules on the placed layout
 SLICE_CHECK = python3 scripts/check_floorplan.py --settings $(SLICE_DIR)/setup.tcl \

@@ -147,14 +147,13 @@ puts [format "trunk: centre x %.1f, midpoint y %.1f, quarter points y %.1f and %
   $centre_x $middle_y $upper_y $lower_y [join [lmap y $pair_y { format %.1f $y }] " "]]
 
 # port to the midpoint of the spine
-set root_net [odb::dbNet_create $block clk_core_port_net]
+# The port keeps its own net. Under another name, sign-off's netlist left
+# clk_core unread and the trunk's first buffer undriven.
+set root_net $clock_net
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
-$clock_port disconnect
-$clock_port connect $root_net
 $root_net setSigType CLOCK
-odb::dbNet_destroy $clock_net
 set middle [list $centre_x $middle_y]
 set net [trunk_chain clk_trunk $port_xy $middle $root_net]
 
