@@ -19,13 +19,10 @@ global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file [flow_path reports/route_congestion.rpt]
 
 # detailed route
-# A time limit, where one is set, ends the route with its violations left.
-set route_limit {}
-if {[flow_env TOP_ROUTE_TIME] ne ""} {
-  set route_limit [list -droute_time_limit [flow_env TOP_ROUTE_TIME]]
-}
+# The route ends after a fixed number of rounds, with its violations left, so
+# that every run repeats exactly. The count stopped falling after the fifth.
 detailed_route -output_drc [flow_path reports/route_drc.rpt] -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer -droute_end_iter 64 {*}$route_limit
+  -top_routing_layer $max_layer -droute_end_iter [flow_env TOP_ROUTE_ITERATIONS 64]
 flow_hook routed
 filler_placement [flow_env FLOW_FILL_CELLS]
 check_placement
