@@ -142,6 +142,61 @@ used. A dash means the run did not reach that figure.
      - 32,309
      - 435,660
      - 126,339
+   * - slice-closure, third round
+     - 58e8b5e
+     - slice
+     - sign-off
+     - +2.6
+     - 0
+     - 4.4
+     - 0
+     - 0
+     - 27,650
+     - 46,486
+   * - top-routing, final run
+     - d966ef2
+     - top
+     - placed
+     - -47.9
+     - -0.49
+     - 19.1
+     - -
+     - -
+     - 435,660
+     - -
+   * - top-routing, final run
+     - d966ef2
+     - top
+     - clock tree
+     - -62.0
+     - -0.67
+     - 6.8
+     - -
+     - -
+     - 435,660
+     - -
+   * - top-routing, final run
+     - d966ef2
+     - top
+     - global route
+     - -572.5
+     - -48.4
+     - 3.2
+     - 218
+     - -
+     - 435,660
+     - -
+   * - top-routing, final run
+     - d966ef2
+     - top
+     - routed
+     - -548.0
+     - -52.0
+     - -0.5
+     - -
+     - 10,360
+     - 435,660
+     - -
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
@@ -162,3 +217,9 @@ Records
 - ``top-spine-210.rst``: spine width against congestion, the clock trunk, and the
   first routing of the top (R4, R5).
 - ``mutants.rst``: the mutant runs and their survivors.
+- ``top-routing.rst``: placement for routing at the spine's top right corner,
+  slice views from the final stage, and the top's final run to GDS (R4, R5).
+- ``flat-timing.rst``: flat timing of the top with its slices, per-instance
+  insertion and boundary slack.
+- ``scan-shift.rst``: the scan shift of every chain at both levels.
+- ``signoff/``: excerpts of the whole sign-off runs of both levels.

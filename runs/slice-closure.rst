@@ -123,3 +123,65 @@ trial with M5 and M6 straps at a 2.16 um pitch reached 1.34% and 2.94% but lost
 126 ps of setup, and denser M5 alone lost about 180 ps at global route, so
 neither was kept. Meeting the 1% share needs the tag stack nearer a feed column
 or straps from the top over it.
+
+Third round
+-----------
+
+Two changes closed both items (commit 58e8b5e):
+
+- The top's M7 straps over each slice stand in VDD and VSS pairs 1.28 um
+  apart, centred 7.96, 24.60, 41.88 and 61.72 um from either edge, so a pair
+  lies over the tag stack, over the outer data column and over the logic
+  between, mirrored about the slice's centre line. The tag SRAMs get M5 straps
+  of their own every 0.96 um over the macros only, because the drop analysis
+  draws a macro's current from the middle of each 0.096 um M4 supply pin and
+  the slice's 4.32 um M5 pitch left up to 2 um of pin between load and via.
+  ``scripts/power_sources.py`` prints the 656 feed points for the slice's
+  configuration.
+- An ECO stage on the routed slice (``eco.tcl``) gives each input register
+  with less than 3 ps of setup slack a clock buffer of its own, where its
+  hold and the paths it launches can spare the buffer's delay. One register
+  (``g_lane[2].hash[29]``) qualified; the rest had under 27 ps of hold at FF.
+  The ECO stage is now the slice's final layout.
+
+At the flow's own extraction the routed TNS went from -63 to -607 ps with the
+new grid, while the WNS stayed near -9 ps. The cause was not traced, and
+sign-off's timing meets.
+
+Whole sign-off of the final slice, ``signoff run signoff/mtc_slice.toml -j 4
+--record`` on 58e8b5e with the bench of 5cc243a, gave SIGNOFF PASS with 27
+checks passed and none open (``runs/signoff/mtc_slice.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second round
+     - third round
+   * - IR drop VDD
+     - 2.45%
+     - 0.73% (5.11 mV at tag way 1)
+   * - IR drop VSS
+     - 5.44%
+     - 0.74% (5.2 mV at tag way 3)
+   * - setup func and shift, SS
+     - -1.8 ps
+     - +2.6 ps (``fil_data[426]``)
+   * - hold FF
+     - +5.2 ps
+     - +4.4 ps
+   * - output setup SS, output hold FF
+     - 
+     - +11.6 ps, +13.6 ps
+   * - port register clock spread, SS
+     - 
+     - 24.5 ps against 33.3 ps
+   * - mutants, all and control
+     - 96.7%, 100%
+     - 100% of 30, 100% of 20
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100% (512 lines), 100% (168 branches)
+
+The flow gate (``make slice-gate``, OpenROAD at SS and FF in both modes) on the
+same layout passes every rule, with hold +5.4 ps and output hold +14.3 ps.

@@ -29,6 +29,18 @@ lef = "build/mtc_slice/views/mtc_slice.lef"
 gds = "build/mtc_slice/final.gds"
 lib = { slow = "build/mtc_slice/views/mtc_slice_SS.lib", typical = "build/mtc_slice/views/mtc_slice_TT.lib", fast = "build/mtc_slice/views/mtc_slice_FF.lib" }
 
+# register port bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]",
+  "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]",
+  "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]",
+  "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]",
+  "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]",
+  "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]",
+  "csr_wdata[31]"]
+reason = "registers are addressed by word, so csr_addr[1:0] is ignored, and the only writable register, CTRL, uses csr_wdata[2:0]"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -76,12 +88,6 @@ output_ns = [0.0, 2.0]
 # register port crossings
 # rst_csr_n into clk_core stands ahead of the reset entry, because there it
 # is a level behind a synchronizer that holds off requests, not a reset.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_csr_n"]
-modes = ["shift"]
-reason = "scan_mode selects the raw reset ports in place of their synchronizers while shifting"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_csr_n"]
