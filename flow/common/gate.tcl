@@ -43,7 +43,8 @@ proc fact {args} {
 # analysis holds scan_en, so the registers behind them would lose their clock
 # in the shift mode. Copies of those libraries without the condition are read.
 set condition {when : "(ENA) + (!ENA * SE)";}
-set copies [file join $out liberty]
+# Each session writes its own copies, since sessions run side by side.
+set copies [file join $out liberty_${mode}_$corner]
 file mkdir $copies
 foreach lib [flow_env FLOW_LIBS_$corner] {
   if {[file extension $lib] eq ".lib"} {
