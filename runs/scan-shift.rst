@@ -116,6 +116,11 @@ The shift is simulated without delays, so shift timing and hold on the chain
 links are left to the timing of the shift mode. Capture with ``scan_en`` low,
 the reset bypass of ``scan_mode`` and a start from known states are not
 exercised. The top was built from slice views older than the slice netlist
-simulated in its instances, whose ports are the same. CI does not route the top, so there the top run needs the clock
-tree netlist (``SCAN_TOP_NETLIST=$(TOP_OUT)/cts.v``). A run without a netlist
-fails.
+simulated in its instances, whose ports are the same. A run without a netlist fails.
+
+On the final layouts (slice ECO stage of 58e8b5e, top routed at d966ef2, with
+views of that slice) both runs pass with the same chains and counts, on this
+machine and in CI of 81177cd, which now routes the top::
+
+    SCAN SHIFT PASS mtc_slice: 8 chains, 14457 flops, 1936 cycles, 1031 bits compared
+    SCAN SHIFT PASS mtc_top: 73 chains, 131396 flops, 2090 cycles, 21174 bits compared

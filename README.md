@@ -9,18 +9,27 @@ bus passes through three stations. It is built in ASAP7 at 1.50 GHz as eight
 mirrored slice partitions (`mtc_slice`, 4 tag and 6 data SRAMs each, 80 SRAMs)
 around a spine that is the top level (`mtc_top`).
 
-<img src="runs/pictures/mtc_top_routed.png" width="300" alt="mtc_top after its first, unfinished detailed route">
+<img src="runs/pictures/mtc_top_routed.png" width="300" alt="mtc_top routed"> <img src="runs/pictures/mtc_slice_routed.png" width="250" alt="mtc_slice routed">
 
-The picture is the top after its first detailed route (run `top-spine-210`,
-commit cd35e99), which stopped with router violations.
+The pictures are the routed top of commit d966ef2, with router markers left
+at the spine's top right corner, and the final slice of commit 58e8b5e (run
+records `runs/top-routing.rst` and `runs/slice-closure.rst`).
 
 ## Status
 
-Not signed off. The RTL, testbench, models, constraints and both levels' flows
-are complete at full size. The slice is routed and has had a whole sign-off run
-with slack and IR drop open; the top is placed within the stage's timing goal, and
-its routing does not converge yet. Every open item stands in `signoff/pending`
-with its figure and reason; the bench has none open (`tb/pending` is absent).
+Not signed off. The slice passes its whole sign-off with nothing open (SIGNOFF
+PASS, commit 58e8b5e, `runs/signoff/mtc_slice.txt`). The top is routed to GDS
+and has had a whole sign-off run on commit d966ef2 whose DRC deck did not
+finish (880 windows, about eight hours on this machine); the other checks
+reported, and a second run gave the checks that the run's configuration
+changes touched (`runs/signoff/mtc_top.txt`). Router markers are left in the
+spine's congested top right corner, and the head's input, output and return
+paths miss timing. Every open item stands in
+`signoff/pending` with its figure and reason; the bench has none open
+(`tb/pending` is absent).
+
+The RTL is frozen at commit 673b0db, the last commit that changed `rtl/`.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Results
 
@@ -30,36 +39,56 @@ Figures from the runs named, at the commits given; the runs table is
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sustained workload, eight slices | at least 3,000 lookups per 1,000 cycles | 3,585 | bench `test=workload`, 3b68a95 |
-| sustained workload, four slices | at least 2,500 | 2,569 | `scripts/four_slice.sh`, 673b0db |
+| sustained workload, four slices | at least 2,500 | 2,569 | `scripts/four_slice.sh`, CI of 81177cd |
 | hit latency without contention | at most 12 cycles | 10 | bench `test=latency`, 3b68a95 |
-| slice setup at SS | no negative slack | -1.8 ps on one input (open) | `slice-closure` second round, trial sign-off |
-| slice hold at SS and FF | no negative slack | +5.2 ps | `slice-closure` second round, trial sign-off |
-| top setup at SS, placed (ideal clock) | within 33 ps of the period | -8.5 ps | `top-spine-210`, cd35e99 |
-| top setup and hold, routed | no negative slack | -451.8 ps, hold -14.9 ps (open) | `top-spine-210`, cd35e99 |
-| clock insertion, port to every flop and SRAM pin | at most 650 ps | 640 ps (routed top) | `top-spine-210`, cd35e99 |
-| skew within a slice, SRAM pins included | at most 60 ps | 51.9 ps | `slice-closure` second round |
-| skew across the block | at most 120 ps | 106 ps (routed top) | `top-spine-210`, cd35e99 |
-| hold buffers | under 7% of cell area | slice 0.83%, top 3.9% | `slice-closure`, `top-spine-210` |
-| SLVT share | at most 35% of cells | slice 17.6%, block about 29% | `slice-closure`, `top-spine-210` |
-| static IR drop, slice share | at most 1.0% | 5.44% VSS, 2.45% VDD (open) | `slice-closure` second round, trial sign-off |
-| static IR drop, top share | at most 2.0% | not run | |
-| slice utilization | 62% | 63.2% routed | `slice-closure` second round |
-| cells, slice | 35,000 estimated, 70,000 limit | 38,921 synthesized, 47,551 routed | `slice-closure`, 82e7f7e |
-| cells, top | 35,000 synthesized, 70,000 limit | 48,105 synthesized, 114,872 placed | `top-spine-210`, cd35e99 |
+| slice setup, SS, both modes | no negative slack | +2.6 ps | slice sign-off, 58e8b5e |
+| slice hold, FF, both modes | no negative slack | +4.4 ps | slice sign-off, 58e8b5e |
+| top setup, SS | no negative slack | -419.5 ps on 594 endpoints, outputs -495.1 ps (open) | top sign-off, d966ef2 |
+| top hold, FF | no negative slack | -23.4 ps on 131 endpoints (open) | top sign-off, d966ef2 |
+| router markers, top | none | 10,360 (open) | `top-routing`, d966ef2 |
+| clock insertion, port to every flop and SRAM pin | at most 650 ps | 645.0 ps | flat timing, d966ef2 |
+| skew within a slice, SRAM pins included | at most 60 ps | 47.1 ps | flat timing, d966ef2 |
+| skew across the block | at most 120 ps | 92.7 ps | flat timing, d966ef2 |
+| hold buffers | under 7% of cell area | slice 0.75%, top 2.91%, block 1.17% | `make top-scripts`, d966ef2 |
+| SLVT share | at most 35% of cells | slice 16.6%, block 22.2%, the top's own cells 38.9% (open) | `make top-scripts`, d966ef2 |
+| static IR drop, slice | at most 1.0% | 0.74% VSS, 0.73% VDD | slice sign-off, 58e8b5e |
+| static IR drop, slice and top added | at most 3% | 2.03% VDD and 1.33% VSS at the slice instances; the top's own cells 7.59% and 8.10% against its 2% (open) | `make top-scripts`, d966ef2 |
+| slice utilization | 62% | 63.3% | `make slice-scripts`, 58e8b5e |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | CI of 81177cd |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% at both levels | CI of 81177cd |
+| cells, slice | 70,000 limit | 38,921 synthesized | slice sign-off, 58e8b5e |
+| cells, top | 70,000 limit | 48,089 synthesized | top sign-off, d966ef2 |
 
 Closed: the specification, interface, models and review table; the RTL at full
-size with `NUM_SLICES` 8 (builds at 4); the bench's 12 runs, which pass in the
-two-state and four-state simulators and cover at least 90% of lines and
-branches at both levels (100% of the slice's); the mutant bars at both levels (slice 96.7%, three survivors listed in `runs/mutants.rst`); equivalence of both levels' routed netlists with the
-RTL; the slice's DRC, LVS, routing, clocks, electrical, crossings and
-structure checks.
+size with `NUM_SLICES` 8 (builds at 4), frozen; the bench's 12 runs, which pass
+in the two-state and four-state simulators and cover every line and branch
+of both levels; every mutant caught at both levels; the slice's whole sign-off; equivalence of both levels' routed
+netlists with the RTL; the scan shift of all 73 chains at the top and 8 in the
+slice (`runs/scan-shift.rst`); flat timing of the top with its slices
+(`runs/flat-timing.rst`); the clock insertion and skew limits; the flow gate
+on both routed levels, with every fault it finds on the top listed.
 
-Open: the slice's last input path (-1.8 ps) and its IR drop when fed only at
-the top's M7 crossings; the top's
-detailed routing, timing after routing and whole sign-off; the outline ratio
-(1.45, because the spine is 210 um wide); the slice count rule of the review
-(R12) against the locked throughput goal; the top IR and flat timing across
-both levels.
+Open, each with its figure in `signoff/pending`:
+
+- Top timing: setup -419.5 ps and output setup -495.1 ps at SS, hold -23.4 ps
+  at FF, on the head's input, output and return-lane paths, which detour round
+  the spine's congested top right corner (`runs/top-routing.rst`).
+- Top routing: 10,360 router markers after eight rounds of detailed routing,
+  218 tracks of global-route overflow in the same corner, and 898 shorts in
+  the LVS trace; the top's DRC deck did not finish.
+- Top electrical: 771 pins over the 320 ps slew limit and 7 drivers over their
+  load limit on the same nets.
+- Top IR drop: 7.59% on VDD and 8.10% on VSS against 2%, at the foot and head
+  strips.
+- SLVT share of the top's own cells, 38.9% against 35%.
+- The top's gate-level runs stop on a slice RTL assertion that checks before
+  the reset has reached the slices.
+- The top's reset crossing: the search takes the scan-mode reset bypass for a
+  live path into the reset pipeline.
+- The return arbiter grants a second return to one port three cycles after the
+  first, not in the next cycle.
+- The outline ratio (1.45, because the spine is 210 um wide) and the slice count
+  rule of the review (R12) against the locked throughput goal.
 
 ## Layout of the repository
 
@@ -75,7 +104,7 @@ both levels.
 | `scripts/` | the project's own checks and support scripts |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `designs/` | design descriptions for sign-off |
-| `runs/` | runs table, run records and layout pictures |
+| `runs/` | runs table, run records, sign-off excerpts and layout pictures |
 | `tests/cases/` | bad inputs that the project's checks must reject |
 
 ## Tools
@@ -93,10 +122,15 @@ The test command, which CI runs:
 
     make ci
 
-It runs both levels' function checks with coverage and mutants, the four-slice
-throughput script, the slice to GDS and the top through its clock tree, the
-equivalence of both levels' last netlists with the RTL, the early sign-off of
-both placed layouts, and the floorplan, scan and target scripts with their bad
-inputs. `make signoff` rebuilds every level from a clean checkout to GDS and
-runs the whole sign-off; it runs outside CI. `make model` runs the Murphi
-models and the performance model.
+It runs both levels' function checks with coverage and mutants and the
+four-slice throughput script, builds both levels to GDS on eight threads (the
+top's detailed route ends after eight rounds), proves both routed netlists
+equal to the RTL, runs the early sign-off of both placed layouts, the
+floorplan, scan-shift and target scripts with their bad inputs, and the flow
+gate of both routed levels, which fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal placement or macro, an unconnected
+supply, an unrouted net, and a router marker or negative slack that
+`signoff/pending` does not list. It took 85 minutes on this machine (run of
+81177cd, beside sign-off runs). `make signoff` rebuilds every level from a clean checkout to GDS and
+runs the whole sign-off and the project's scripts; it runs outside CI.
+`make model` runs the Murphi models and the performance model.
