@@ -20,9 +20,10 @@ records `runs/top-routing.rst` and `runs/slice-closure.rst`).
 Not signed off. The slice passes its whole sign-off with nothing open (SIGNOFF
 PASS, commit 58e8b5e, `runs/signoff/mtc_slice.txt`). The top is routed to GDS
 and has had a whole sign-off run on commit d966ef2 whose DRC deck did not
-finish (880 windows, about eight hours on this machine); the other checks
-reported, and a second run gave the checks that the run's configuration
-changes touched (`runs/signoff/mtc_top.txt`). Router markers are left in the
+finish (880 windows, about eight hours on this machine). It was stopped
+after two hours with 23 checks reported; routing, clocks, the constraint
+checks and mutants had not reported (`runs/signoff/mtc_top.txt`, with a
+second, partial run of structure and crossings). Router markers are left in the
 spine's congested top right corner, and the head's input, output and return
 paths miss timing. Every open item stands in
 `signoff/pending` with its figure and reason; the bench has none open
