@@ -427,8 +427,16 @@ module mtc_slice
     end
   end
 
+  // Gate-level runs start from random state, so the checks below wait for
+  // the first reset. The flag has no load in the netlist and synthesis drops it.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!reset && s2_fill) begin
+    if (reset) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_seen && !reset && s2_fill) begin
       assert (forward_left == 2'd0);
     end
   end

@@ -126,8 +126,16 @@ module mtc_slice_miss_table
 
   assign busy = |occupied;
 
+  // Gate-level runs start from random state, so the checks below wait for
+  // the first reset. The flag has no load in the netlist and synthesis drops it.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && compare) begin
+    if (reset) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && compare) begin
       assert ((matched & (matched - 1'b1)) == '0);
     end
   end

@@ -217,11 +217,19 @@ module mtc_slice_tags
     end
   end
 
+  // Gate-level runs start from random state, so the checks below wait for
+  // the first reset. The flag has no load in the netlist and synthesis drops it.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && compare) begin
+    if (reset) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && compare) begin
       assert ((way_hit & (way_hit - 1'b1)) == '0);
     end
-    if (!reset && update_valid) begin
+    if (reset_seen && !reset && update_valid) begin
       assert (32'(buffer_count[update_way]) < BUFFER_DEPTH || drain[update_way]);
     end
   end
