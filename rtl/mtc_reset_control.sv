@@ -31,8 +31,17 @@ module mtc_reset_control #(
     .sync_out(csr_sync_n)
   );
 
-  assign core_n = scan_mode ? rst_core_n : core_sync_n;
-  assign csr_rst_n = scan_mode ? rst_csr_n : csr_sync_n;
+  // scan_mode bypass
+  // Each port term is a kept net of its own, so that scan_mode held at 0 cuts
+  // the raw reset off by constant propagation. Written as one mux, synthesis
+  // added the consensus term of port and synchronizer, which kept the port live.
+  (* keep *) logic core_port_n;
+  (* keep *) logic csr_port_n;
+
+  assign core_port_n = rst_core_n & scan_mode;
+  assign csr_port_n = rst_csr_n & scan_mode;
+  assign core_n = core_port_n | (core_sync_n & !scan_mode);
+  assign csr_rst_n = csr_port_n | (csr_sync_n & !scan_mode);
 
   // register port reset, seen in clk_core
   // The request flop is unknown until the port reset reaches it on the third clk_csr edge, which
@@ -44,7 +53,7 @@ module mtc_reset_control #(
     .sync_out(csr_core_sync_n)
   );
 
-  assign csr_up = scan_mode ? rst_csr_n : csr_core_sync_n;
+  assign csr_up = csr_port_n | (csr_core_sync_n & !scan_mode);
 
   // core reset pipeline. The mid station and the head add one register each, and the
   // foot and the lower slices take delayed copies, so every station and slice of the
