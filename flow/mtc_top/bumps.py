@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 """Print the top's [power] table of supply bumps for signoff/mtc_top.toml.
 
-Each rail has a bump every 80 um along every other M9 strap of its net (VDD
-straps at x = 6 + 40k, VSS at 26 + 40k), VSS a row between VDD's rows. A bump
-is fed at three points 6 um apart along its strap, under a 16 um pad.
+Each rail has a bump every 40 um along every M9 strap of its net (VDD straps
+at x = 6 + 40k, VSS at 26 + 40k), VSS a row between VDD's rows. A bump is fed
+at three points 6 um apart along its strap, under a 16 um pad.
 """
 
 import argparse
 
-PITCH = 80.0
+PITCH = 40.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
 
 
@@ -34,7 +34,7 @@ def main():
     vdd_columns = [6.0 + PITCH * index for index in range(int((args.width - 6.0) // PITCH) + 1)]
     vss_columns = [26.0 + PITCH * index for index in range(int((args.width - 26.0) // PITCH) + 1)]
     vdd_rows = [30.0 + PITCH * index for index in range(int((args.height - 40.0) // PITCH) + 1)]
-    vss_rows = [70.0 + PITCH * index for index in range(int((args.height - 80.0) // PITCH) + 1)]
+    vss_rows = [50.0 + PITCH * index for index in range(int((args.height - 60.0) // PITCH) + 1)]
     print('[power]\nmode = "func"')
     print(table("VDD", points(vdd_columns, vdd_rows)))
     print(table("VSS", points(vss_columns, vss_rows)))
