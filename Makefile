@@ -58,7 +58,7 @@ ci-flow:
 
 ci-equiv: ci-flow
 	$(MAKE) slice-equiv
-	$(MAKE) top-equiv TOP_EQUIV_NETLIST=$(TOP_OUT)/routed.v
+	$(MAKE) top-equiv
 
 ci-early: ci-flow
 	signoff run signoff/mtc_slice.toml --early $(SLICE_OUT)/placed.def --out $(SIGNOFF_OUT)/ci_slice_early

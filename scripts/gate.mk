@@ -14,8 +14,10 @@ GATE_SLICE_DRC ?= $(SLICE_OUT)/reports/$(patsubst routed,route,$(SLICE_FINAL_STA
 GATE_SDC_mtc_slice_func = $(SLICE_SDC)
 GATE_SDC_mtc_slice_shift = $(SLICE_SHIFT_SDC)
 
-GATE_TOP_DB ?= $(TOP_OUT)/routed.def
-GATE_TOP_DRC ?= $(dir $(GATE_TOP_DB))reports/route_drc.rpt
+GATE_TOP_DB ?= $(TOP_OUT)/$(TOP_FINAL_STAGE).def
+# the top's eco swaps cells of one footprint and leaves every wire, so the
+# router's report of its route stands
+GATE_TOP_DRC ?= $(TOP_OUT)/reports/route_drc.rpt
 GATE_SDC_mtc_top_func = $(TOP_SDC)
 GATE_SDC_mtc_top_shift = $(TOP_SHIFT_SDC)
 

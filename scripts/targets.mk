@@ -1,7 +1,7 @@
 # targets of the assembled block that sign-off does not measure
 # The slice's DEF is counted once for each of its instances in the top, and
 # the IR sum takes both levels' sign-off IR folders.
-TOP_TARGETS_DEF ?= $(TOP_OUT)/routed.def
+TOP_TARGETS_DEF ?= $(TOP_OUT)/$(TOP_FINAL_STAGE).def
 TOP_TARGETS_SLICE_DEF ?= $(SLICE_OUT)/$(SLICE_FINAL_STAGE).def
 TOP_TARGETS_SLICE_IR ?= $(SIGNOFF_OUT)/mtc_slice/ir
 TOP_TARGETS_TOP_IR ?= $(SIGNOFF_OUT)/mtc_top/ir
@@ -15,7 +15,7 @@ TOP_BAD_TARGETS := 'hold buffers top:.*under 7' 'hold buffers block:.*under 7' '
 
 .PHONY: top-scripts top-scripts-bad
 
-$(TOP_OUT)/routed.def: $(TOP_OUT)/routed.odb ;
+$(TOP_OUT)/$(TOP_FINAL_STAGE).def: $(TOP_OUT)/$(TOP_FINAL_STAGE).odb ;
 $(SLICE_OUT)/$(SLICE_FINAL_STAGE).def: $(SLICE_OUT)/$(SLICE_FINAL_STAGE).odb ;
 
 top-scripts: $(TOP_TARGETS_DEF) $(TOP_TARGETS_SLICE_DEF)

@@ -29,6 +29,11 @@ TOP_TRUNK_STEP ?= 90
 TOP_ROUTE_ADJUST ?= 0
 # rounds of detailed routing, after which what is left is listed
 TOP_ROUTE_ITERATIONS ?= 8
+# the layout that is streamed and signed off: routed, or eco after the Vt swap
+TOP_FINAL_STAGE ?= eco
+TOP_ECO_SLVT_SHARE ?= 33.0
+TOP_ECO_SWAP_SLACKS ?= 150 100 70 50
+TOP_ECO_KEEP_SLACK ?= 30
 
 TOP_SETTINGS = TOP_WIDTH=$(TOP_WIDTH) TOP_HEIGHT=$(TOP_HEIGHT) TOP_SPINE_WIDTH=$(TOP_SPINE_WIDTH) \
   TOP_HEAD_HEIGHT=$(TOP_HEAD_HEIGHT) TOP_FOOT_HEIGHT=$(TOP_FOOT_HEIGHT) \
@@ -37,12 +42,14 @@ TOP_SETTINGS = TOP_WIDTH=$(TOP_WIDTH) TOP_HEIGHT=$(TOP_HEIGHT) TOP_SPINE_WIDTH=$
   TOP_REPAIR_PERIODS="$(TOP_REPAIR_PERIODS)"
 TOP_CTS_SETTINGS = TOP_TRUNK_STEP=$(TOP_TRUNK_STEP)
 TOP_ROUTE_SETTINGS = TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
+TOP_ECO_SETTINGS = TOP_ECO_SLVT_SHARE=$(TOP_ECO_SLVT_SHARE) TOP_ECO_SWAP_SLACKS="$(TOP_ECO_SWAP_SLACKS)" \
+  TOP_ECO_KEEP_SLACK=$(TOP_ECO_KEEP_SLACK)
 TOP_ENV = FLOW_OUT=$(TOP_OUT) FLOW_PLATFORM=$(ASAP7_DIR) FLOW_SDC=$(TOP_SDC) \
   FLOW_LEFS="$(ASAP7_LEFS) $(TOP_SLICE_LEF)" FLOW_LIBS_SS="$(ASAP7_LIBS_SS) $(TOP_SLICE_LIB)" \
   FLOW_DONT_USE="$(ASAP7_DONT_USE)" FLOW_TAP_CELL=TAPCELL_ASAP7_75t_R \
   FLOW_LIBS_FF="$(ASAP7_LIBS_FF) $(TOP_SLICE_LIB_FF)" FLOW_HOOKS=$(PNR_HOOKS) \
   FLOW_FILL_CELLS="$(ASAP7_FILL_CELLS)" TOP_NETLIST=$(TOP_NETLIST) $(TOP_SETTINGS) \
-  $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS)
+  $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS)
 TOP_COMMON := flow/common/flow.tcl flow/common/scan.tcl $(TOP_DIR)/setup.tcl
 
 # stage keys
@@ -70,9 +77,11 @@ $(eval $(call top_key,global_route,$(TOP_OUT)/keys/cts.key $(TOP_COMMON) $(PNR_H
   $(TOP_DIR)/global_route.tcl $(TOP_DIR)/clock_report.tcl,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_key,route,$(TOP_OUT)/keys/global_route.key $(TOP_COMMON) $(PNR_HOOKS) \
   $(TOP_DIR)/route.tcl $(TOP_DIR)/clock_report.tcl,$(TOP_ROUTE_SETTINGS)))
+$(eval $(call top_key,eco,$(TOP_OUT)/keys/route.key $(TOP_COMMON) $(PNR_HOOKS) \
+  $(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_report.tcl,$(TOP_ECO_SETTINGS)))
 
 .PHONY: top-always top-synth top-floorplan top-place top-picture top-congestion top-cts \
-  top-global-route top-route top-gds top-routed-picture top-congestion-map top-paths top-all
+  top-global-route top-route top-eco top-gds top-routed-picture top-congestion-map top-paths top-all
 
 # synthesis, each slice a hardened block
 $(TOP_NETLIST): $(TOP_OUT)/keys/synth.key $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
@@ -105,14 +114,18 @@ $(TOP_OUT)/global_route.odb: $(TOP_OUT)/keys/global_route.key $(TOP_OUT)/cts.odb
 $(TOP_OUT)/routed.odb: $(TOP_OUT)/keys/route.key $(TOP_OUT)/global_route.odb
 	@echo "top: $@"; $(TOP_ENV) $(PNR_CMD) -log $(TOP_OUT)/route.log $(TOP_DIR)/route.tcl
 
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/keys/eco.key $(TOP_OUT)/routed.odb
+	@echo "top: $@"; $(TOP_ENV) $(PNR_CMD) -log $(TOP_OUT)/eco.log $(TOP_DIR)/eco.tcl
+
 $(TOP_OUT)/routed.v: $(TOP_OUT)/routed.odb ;
+$(TOP_OUT)/eco.v: $(TOP_OUT)/eco.odb ;
 $(TOP_OUT)/cts.v: $(TOP_OUT)/cts.odb ;
 
 # stream out, slice layout merged in
 # The layout viewer looks for relative LEF paths beside the DEF, so the
 # slice's views are given in full.
-$(TOP_OUT)/final.def: $(TOP_OUT)/routed.odb
-	cp $(TOP_OUT)/routed.def $@
+$(TOP_OUT)/final.def: $(TOP_OUT)/$(TOP_FINAL_STAGE).odb
+	cp $(TOP_OUT)/$(TOP_FINAL_STAGE).def $@
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(TOP_SLICE_GDS) flow/common/gds.py
 	@echo "top: $@"; LAYOUT_TECH=$(ASAP7_DIR)/KLayout/asap7.lyt LAYOUT_LEFS="$(ASAP7_LEFS) $(abspath $(TOP_SLICE_LEF))" \
@@ -125,6 +138,7 @@ top-congestion: $(TOP_OUT)/congestion_markers.rpt
 top-cts: $(TOP_OUT)/cts.odb
 top-global-route: $(TOP_OUT)/global_route.odb top-congestion-map
 top-route: $(TOP_OUT)/routed.odb top-routed-picture
+top-eco: $(TOP_OUT)/eco.odb
 top-gds: $(TOP_OUT)/final.gds
 
 # picture of the placed layout
