@@ -3,7 +3,7 @@
 # script (FLAT_CMD="sta -threads 4 -no_splash -no_init -exit") in 19 minutes and 9 GB.
 FLAT_OUT ?= $(BUILD)/flat
 FLAT_SLICE_DB ?= $(SLICE_OUT)/$(SLICE_FINAL_STAGE).odb
-FLAT_TOP_DB ?= $(TOP_OUT)/routed.odb
+FLAT_TOP_DB ?= $(TOP_OUT)/$(TOP_FINAL_STAGE).odb
 FLAT_CMD ?= $(PNR_CMD)
 FLAT_MIN_ANNOTATED ?= 99.9
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF

@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIM_TOOL ?= poppy
 
 SCAN_SLICE_NETLIST ?= $(SLICE_OUT)/$(SLICE_FINAL_STAGE).v
-SCAN_TOP_NETLIST ?= $(TOP_OUT)/routed.v
+SCAN_TOP_NETLIST ?= $(TOP_OUT)/$(TOP_FINAL_STAGE).v
 SCAN_DIR ?= build/scan_shift
 SCAN_KIT ?= $(ASAP7_DIR)/verilog/stdcell
 SCAN_MACRO_MODELS ?= $(sort $(wildcard $(SCAN_ROOT)/tb/models/*.sv))

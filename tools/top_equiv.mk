@@ -1,7 +1,7 @@
 # equivalence of the top's last netlist with its rtl, each slice a black box
 # eqcheck refuses inputs reached through a symbolic link or lying in its own
 # folder, so it runs in the real build folder with the inputs one level down.
-TOP_EQUIV_NETLIST ?= $(TOP_OUT)/routed.v
+TOP_EQUIV_NETLIST ?= $(TOP_OUT)/$(TOP_FINAL_STAGE).v
 TOP_EQUIV_DIR = $(realpath $(TOP_OUT))/equiv
 TOP_EQUIV_LIBS = $(filter %_SEQ_RVT_SS_nldm_220123.lib,$(ASAP7_LIBS_SS))
 TOP_EQUIV_BUDGET ?= 3600
