@@ -354,7 +354,10 @@ Power
 The slice grid uses M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top adds M8 and M9 meshes fed from bump positions on M9, and sparse
 vertical M7 straps over the slices that join M8 to every M6 strap of every
-slice, whatever a pair's position. The M7 straps stand at fixed positions in
+slice, whatever a pair's position. Each rail has a bump every 40 um along
+each of its M9 straps, which stand 40 um apart, with the VSS rows 20 um above
+the VDD rows. At 80 um along every other strap the top dropped 7.6% on VDD and
+8.1% on VSS, most of it in the M8 and M9 spread between bumps. The M7 straps stand at fixed positions in
 slice coordinates, mirrored with the slice, so each slice is fed at the same
 points of its M6 straps in every placement. The static IR drop limit of 3% per
 rail is shared out as 1.0% inside a slice and 2.0% at the top. Because the
