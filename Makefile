@@ -65,7 +65,7 @@ ci-early: ci-flow
 	signoff run signoff/mtc_top.toml --early $(TOP_OUT)/placed.def --out $(SIGNOFF_OUT)/ci_top_early
 
 ci-checks: ci-flow
-	$(MAKE) slice-check slice-check-bad top-check slice-scripts slice-scripts-bad top-scripts-bad gate-bad
+	$(MAKE) slice-check slice-check-bad top-check slice-scripts slice-scripts-bad top-scripts-bad flat-table-bad gate-bad
 	$(MAKE) slice-gate
 	$(MAKE) top-gate
 	$(MAKE) scan-shift-slice scan-shift-top scan-shift-bad

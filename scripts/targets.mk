@@ -13,7 +13,7 @@ TOP_BAD_TARGETS := 'hold buffers top:.*under 7' 'hold buffers block:.*under 7' '
   'slvt share block:.*at most 35' 'ir sum VDD:.*at most 3' 'ir sum VSS: no IR report of the top' \
   'four-slice throughput:.*below'
 
-.PHONY: top-scripts top-scripts-bad
+.PHONY: top-scripts top-scripts-bad flat-table-bad
 
 $(TOP_OUT)/$(TOP_FINAL_STAGE).def: $(TOP_OUT)/$(TOP_FINAL_STAGE).odb ;
 $(SLICE_OUT)/$(SLICE_FINAL_STAGE).def: $(SLICE_OUT)/$(SLICE_FINAL_STAGE).odb ;
@@ -35,3 +35,13 @@ top-scripts-bad:
 	  grep -q "^FAIL $$rule" $(TOP_TARGETS_OUT)/targets_bad.txt || { echo "rule not caught: $$rule"; exit 1; }; \
 	done
 	@echo "bad top rejected on every target"
+
+# the flat timing table's clock limits, on a session that misses all three
+flat-table-bad:
+	@mkdir -p $(TOP_TARGETS_OUT)
+	@if python3 scripts/flat_table.py tests/cases/flat_bad func_SS > $(TOP_TARGETS_OUT)/flat_bad.txt; then \
+	  echo "flat table passed a bad clock"; exit 1; fi
+	@for rule in 'clock insertion func_SS' 'clock skew block func_SS' 'clock skew slice func_SS'; do \
+	  grep -q "^FAIL $$rule" $(TOP_TARGETS_OUT)/flat_bad.txt || { echo "rule not caught: $$rule"; exit 1; }; \
+	done
+	@echo "bad clock rejected on every limit"
