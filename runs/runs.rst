@@ -197,6 +197,61 @@ used. A dash means the run did not reach that figure.
      - 10,360
      - 435,660
      - -
+   * - top-fixes, rebuilt top
+     - 5f0a875
+     - top
+     - placed
+     - -39.2
+     - -0.52
+     - 23.3
+     - -
+     - -
+     - 435,660
+     - -
+   * - top-fixes, rebuilt top
+     - 5f0a875
+     - top
+     - clock tree
+     - -75.4
+     - -3.49
+     - 6.7
+     - -
+     - -
+     - 435,660
+     - -
+   * - top-fixes, rebuilt top
+     - 5f0a875
+     - top
+     - global route
+     - -913.3
+     - -47.3
+     - 7.0
+     - 200
+     - -
+     - 435,660
+     - -
+   * - top-fixes, rebuilt top
+     - 5f0a875
+     - top
+     - routed
+     - -450.8
+     - -67.7
+     - -20.7
+     - -
+     - 14,344
+     - 435,660
+     - -
+   * - top-fixes, rebuilt top
+     - 5f0a875
+     - top
+     - eco (SLVT to LVT)
+     - -450.8
+     - -67.7
+     - -20.7
+     - -
+     - 14,344
+     - 435,660
+     - -
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
@@ -222,4 +277,6 @@ Records
 - ``flat-timing.rst``: flat timing of the top with its slices, per-instance
   insertion and boundary slack.
 - ``scan-shift.rst``: the scan shift of every chain at both levels.
+- ``top-fixes.rst``: gate-level runs, the reset crossing, supply bumps, the
+  SLVT swap and the rebuilt top with its whole sign-off run.
 - ``signoff/``: excerpts of the whole sign-off runs of both levels.
