@@ -27,8 +27,8 @@ passing) and one miss that had not been listed:
 
 The 17 registers are port 3's input registers in the head, whose clock taps
 arrive late at the spine's congested top right corner. The item is now listed
-in ``signoff/pending``. The whole run of the rebuilt top below ran alone at
-six jobs beside CI.
+in ``signoff/pending``. The whole run of the rebuilt top below ran at six
+jobs, beside CI and then the slice's whole run.
 
 Gate-level runs
 ---------------
@@ -191,6 +191,55 @@ The worst setup path is ``bvh_out_data[415]`` and the worst hold path
 (-13.8 ps at FF) ends at ``u_mid.gen_copy[1].gen_lane[2].hash_q[13]``'s scan
 input.
 
+Whole sign-off of the rebuilt top
+---------------------------------
+
+``signoff run signoff/mtc_top.toml -j 6 --record`` on the routed top of
+5f0a875 ran every check, the DRC deck's 880 windows included, in 2 h 53 min
+(excerpt in ``runs/signoff/mtc_top.txt``). It passed 21 checks, among them
+``gatesim``, ``crossings``, ``mutants``, ``sdc``, ``constrained`` and
+``exceptions``. Against the first run of d966ef2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - d966ef2
+     - 5f0a875
+   * - setup at SS, endpoints missing
+     - -419.5 ps, 594
+     - -341.9 ps, 709
+   * - output setup at SS
+     - -495.1 ps
+     - -358.5 ps
+   * - hold at FF, endpoints missing
+     - -23.4 ps, 131
+     - -23.4 ps, 303 (scan inputs of the mid station)
+   * - port registers off the mean clock at SS
+     - 17 of 5,225
+     - 625 of 5,225
+   * - slew and load at SS
+     - 771 pins, 7 drivers
+     - 624 pins, 3 drivers
+   * - IR drop VDD, VSS
+     - 7.59%, 8.10%
+     - 5.54%, 7.08%
+   * - LVS shorts
+     - 898
+     - 1,043
+   * - DRC
+     - not finished
+     - 3,338 markers in 11 rules on 880 windows
+   * - gatesim, crossings
+     - 0 of 24, reset/rst_core_n failing
+     - pass
+
+The verdict was SIGNOFF FAIL and not OPEN for two checks outside the open
+list. ``clocks`` was listed only after the run had read ``signoff/pending``.
+``levels`` found no judged run of the slice's GDS because the slice's own
+whole run (SIGNOFF PASS) was rewriting its folder at the time, and
+``--only levels`` passed once it had ended.
+
 A trial that did not place
 --------------------------
 
@@ -203,6 +252,6 @@ Not checked
 -----------
 
 The d966ef2 layout had no complete whole run: the first was stopped, the
-second was killed. The top's timing, routing, electrical, IR, LVS and DRC
+second was killed. The M4.W.3 markers near 139, 107 um were not traced. The top's timing, routing, electrical, IR, LVS and DRC
 misses are not addressed here. The grid below M7 at the spine's edges and
 ends, where the drop now peaks, was not analysed.
