@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# outline at 62% utilization: 8,778 um2 of srams and about 8,650 um2 of cells
+[[goal]]
+figure = "die_area_um2"
+min = 27600
+max = 28600

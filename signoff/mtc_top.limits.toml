@@ -73,3 +73,8 @@ min = 3000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# outline about twice as tall as wide: slices at 62% either side of a 210 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 480000
