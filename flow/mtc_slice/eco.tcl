@@ -23,26 +23,83 @@ extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFOR
 set eco_setup_margin [flow_env SLICE_ECO_SETUP_MARGIN 3]
 set eco_hold_budget [flow_env SLICE_ECO_HOLD_BUDGET 27]
 set eco_launch_budget [flow_env SLICE_ECO_LAUNCH_BUDGET 25]
+set eco_lag_step 18.0
+set eco_max_lags 3
+
+# SLVT twins for the input registers short of setup
+# The twin has the same footprint and a shorter setup time, so no wire
+# moves. A register behind the reset gate can be missed by the swap at
+# placement.
+set db [ord::get_db]
+set faster 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [string match scan_* [$bterm getName]]} continue
+  foreach inst [flow_port_chain $bterm] {
+    if {![flow_is_register $inst]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(R|L)$} $master -> base]} continue
+    if {[get_property [get_pins [$inst getName]/D] slack_max] >= $eco_setup_margin} continue
+    set twin [$db findMaster ${base}_SL]
+    if {$twin ne "NULL"} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $twin
+      $inst setDoNotTouch $kept
+      incr faster
+    }
+  }
+}
+puts "input registers swapped to their SLVT twin: $faster"
+
 set lag_registers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [string match scan_* [$bterm getName]]} continue
   foreach inst [flow_port_chain $bterm] {
-    if {![flow_is_register $inst] || [lsearch -exact $lag_registers $inst] >= 0} continue
+    if {![flow_is_register $inst] || [dict exists $lag_registers $inst]} continue
     set name [$inst getName]
     set setup [get_property [get_pins $name/D] slack_max]
     if {$setup >= $eco_setup_margin} continue
     set hold [get_property [get_pins $name/D] slack_min]
     set launch [get_property [get_pins $name/QN] slack_max]
-    if {[string match input_clock_lag* [[[$inst findITerm CLK] getNet] getName]]} {
-      puts [format "already lagged: %s, setup %.1f ps" $name $setup]
-    } elseif {$hold < $eco_hold_budget || $launch < $eco_launch_budget} {
+    # one buffer gives about eco_lag_step of setup, and costs each budget once
+    set count [expr {min($eco_max_lags, int(ceil(($eco_setup_margin - $setup) / $eco_lag_step)))}]
+    while {$count > 0 && ($hold < $count * $eco_hold_budget || $launch < $count * $eco_launch_budget)} {
+      incr count -1
+    }
+    if {$count == 0} {
       puts [format "cannot lag %s: setup %.1f, hold %.1f, launch %.1f ps" $name $setup $hold $launch]
     } else {
-      puts [format "lag %s: setup %.1f, hold %.1f, launch %.1f ps" $name $setup $hold $launch]
-      lappend lag_registers $inst
+      puts [format "lag %s by %d: setup %.1f, hold %.1f, launch %.1f ps" $name $count $setup $hold $launch]
+      dict set lag_registers $inst $count
     }
   }
 }
+
+# hold at the scan inputs
+# A chain link between neighbouring flops has almost no wire, so one whose
+# capture flop is clocked a little late misses hold at the fast corner once
+# routed. Each scan input short of eco_si_hold_margin gets a delay cell of its
+# own, if its shift path can spare it. The margin covers the few ps by which
+# flat timing in the top reads hold inside the slice worse than the slice
+# alone.
+set eco_si_hold_margin [flow_env SLICE_ECO_SI_HOLD_MARGIN 8]
+set eco_si_delay_cell [flow_env SLICE_ECO_SI_DELAY_CELL HB1xp67_ASAP7_75t_R]
+set eco_si_setup_budget 100
+set si_pins {}
+foreach inst [$block getInsts] {
+  if {![flow_is_register $inst]} continue
+  set pin [get_pins -quiet [$inst getName]/SI]
+  if {![llength $pin]} continue
+  set hold [get_property $pin slack_min]
+  if {$hold eq "INF" || $hold >= $eco_si_hold_margin} continue
+  set setup [get_property $pin slack_max]
+  if {$setup ne "INF" && $setup < $eco_si_setup_budget} {
+    puts [format "cannot delay %s/SI: hold %.1f, setup %.1f ps" [$inst getName] $hold $setup]
+    continue
+  }
+  lappend si_pins $pin
+}
+puts "scan inputs short of $eco_si_hold_margin ps of hold: [llength $si_pins]"
 
 # only the new buffers move
 # The other cells are locked while the buffers are legalized, and the router
@@ -56,13 +113,26 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-foreach inst $lag_registers {
+dict for {inst count} $lag_registers {
   unset_dont_touch [get_cells [$inst getName]]
-  insert_buffer -buffer_cell $input_clock_lag_cell -load_pins [get_pins [$inst getName]/CLK] \
-    -buffer_name eco_clock_lag -net_name eco_clock_lag
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $input_clock_lag_cell -load_pins [get_pins [$inst getName]/CLK] \
+      -buffer_name eco_clock_lag -net_name eco_clock_lag
+  }
   set_dont_touch [get_cells [$inst getName]]
 }
-puts "input registers clocked later through $input_clock_lag_cell: [llength $lag_registers]"
+puts "input registers clocked later through $input_clock_lag_cell: [dict size $lag_registers]"
+foreach pin $si_pins {
+  set cell [get_cells -of_objects $pin]
+  set kept [[$block findInst [get_full_name $cell]] isDoNotTouch]
+  unset_dont_touch $cell
+  insert_buffer -buffer_cell $eco_si_delay_cell -load_pins $pin \
+    -buffer_name eco_si_hold -net_name eco_si_hold
+  if {$kept} {
+    set_dont_touch $cell
+  }
+}
+puts "scan inputs delayed through $eco_si_delay_cell: [llength $si_pins]"
 
 detailed_placement
 foreach inst $unchanged {

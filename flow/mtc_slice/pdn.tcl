@@ -27,7 +27,11 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # their own every 0.96 um, over the macros only.
 define_pdn_grid -name tags -voltage_domains CORE -macro -cells fakeram7_64x28
 add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.072 -pitch 0.96 -offset 0.3
-add_pdn_connect -grid tags -layers {M4 M5}
+# The wide-strap via rule, and any via of three cuts across, fill the pin's
+# whole 0.096 um height with M4, which breaks M4.W.3 (no vertical M4 width of
+# an even multiple of the minimum). Two plain cuts leave a pad of the minimum
+# width, as on the data srams.
+add_pdn_connect -grid tags -layers {M4 M5} -dont_use_vias M5_M4widePWR0p864 -max_columns 2
 add_pdn_connect -grid tags -layers {M5 M6}
 
 # data srams

@@ -5,8 +5,8 @@ set design mtc_slice
 set ::mtc_scan_free 1
 
 # outline and floorplan
-set slice_width [flow_env SLICE_WIDTH 158]
-set slice_height [flow_env SLICE_HEIGHT 175]
+set slice_width [flow_env SLICE_WIDTH 128]
+set slice_height [flow_env SLICE_HEIGHT 220]
 set macro_halo [flow_env SLICE_MACRO_HALO 2.0]
 set pin_channel [flow_env SLICE_PIN_CHANNEL 10.0]
 # The tag stack stands far enough in that the rows beside it, which carry

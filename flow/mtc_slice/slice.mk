@@ -10,10 +10,10 @@ SLICE_SHIFT_SDC := constraints/mtc_slice_shift.sdc
 SLICE_VIEWS_SDC := constraints/mtc_slice_func_views.sdc
 SLICE_NETLIST := $(SLICE_OUT)/synth/mtc_slice.v
 
-# outline, resized after the first synthesis so that both the placed and the
-# routed slice stay within two points of 62% utilization
-SLICE_WIDTH ?= 158
-SLICE_HEIGHT ?= 175
+# outline at 62% utilization, a little under twice as tall as wide, so that
+# eight of them around the spine give a block about twice as tall as wide
+SLICE_WIDTH ?= 128
+SLICE_HEIGHT ?= 220
 SLICE_PLACE_DENSITY ?= 0.55
 
 # final layout for sign-off: the ECO round on the routed database, which
