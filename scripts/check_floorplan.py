@@ -359,6 +359,88 @@ def check_layers(report, design, layers, max_layer, max_supply_layer):
                 + (f", above it: {','.join(high)}" if high else ""))
 
 
+def check_outline(report, design, ratio):
+    low, high = (float(value) for value in ratio.split(":"))
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    if width <= 0 or height <= 0:
+        report.item(False, "outline ratio", f"die of {width:.1f} x {height:.1f} um")
+        return
+    value = height / width
+    report.item(low <= value <= high, "outline ratio",
+                f"{width:.1f} x {height:.1f} um, height over width {value:.2f}, allowed {low} to {high}")
+
+
+def check_channels(report, design, macros, rule):
+    """Plain channels beside the blocks of one master: to the die's side edge,
+    between blocks stacked in a column, and to the rows on the inner side."""
+    pattern, limit = rule.split(":")
+    limit = float(limit)
+    names = (f"channel to die edge {pattern}", f"channel between pairs {pattern}",
+             f"channel to spine {pattern}")
+    die = design["die"]
+    middle = (die[0] + die[2]) / 2
+    blocks = []
+    for name, component in design["components"].items():
+        if not fnmatch.fnmatch(component["master"], pattern) or not component["placed"]:
+            continue
+        macro = macros.get(component["master"])
+        if macro is None:
+            for item in names:
+                report.item(False, item, f"no LEF for {component['master']}")
+            return
+        box = footprint(component, macro)
+        blocks.append((name, box, (box[0] + box[2]) / 2 < middle))
+    if not blocks:
+        for item in names:
+            report.item(False, item, f"no placed instance of {pattern}")
+        return
+
+    def judge(item, gaps, what, extra=""):
+        if not gaps:
+            report.item(False, item, f"no {what} found" + extra)
+            return
+        widest = max(gaps)
+        narrowest = min(gaps)
+        ok = narrowest[0] >= -1e-3 and widest[0] <= limit + 1e-3
+        detail = f"{len(gaps)} {what}, widest {widest[0]:.2f} um at {widest[1]}, at most {limit:g}"
+        if narrowest[0] < -1e-3:
+            detail += f", {narrowest[1]} overlaps by {-narrowest[0]:.2f} um"
+        report.item(ok, item, detail + extra)
+
+    edge = [((box[0] - die[0]) if left else (die[2] - box[2]), name) for name, box, left in blocks]
+    top = die[3] - max(box[3] for _, box, _ in blocks)
+    bottom = min(box[1] for _, box, _ in blocks) - die[1]
+    judge(names[0], edge, "side channels",
+          f"; the strips above and below the blocks ({top:.2f} and {bottom:.2f} um) are not channels")
+
+    pairs = []
+    for side in (True, False):
+        column = sorted(((box, name) for name, box, left in blocks if left == side), key=lambda entry: entry[0][1])
+        for (lower, lower_name), (upper, upper_name) in zip(column, column[1:]):
+            if lower[0] < upper[2] and upper[0] < lower[2]:
+                pairs.append((upper[1] - lower[3], f"{lower_name} and {upper_name}"))
+    judge(names[1], pairs, "channels")
+
+    rows = [(x, y, x + count_x * step_x) for x, y, count_x, _, step_x, _ in design["rows"]]
+    spine = []
+    bare = []
+    for name, box, left in blocks:
+        beside = [row for row in rows if box[1] <= row[1] < box[3]]
+        if left:
+            gaps = [row[0] - box[2] for row in beside if row[0] >= box[2] - 1e-3]
+        else:
+            gaps = [box[0] - row[2] for row in beside if row[2] <= box[0] + 1e-3]
+        if gaps:
+            spine.append((min(gaps), name))
+        else:
+            bare.append(name)
+    if bare:
+        report.item(False, names[2], f"no rows on the inner side of {len(bare)} blocks, such as {bare[0]}")
+    else:
+        judge(names[2], spine, "inner channels")
+
+
 def check_chains(report, design, first, chains, max_flops, in_format, out_format, avoid_last):
     by_net = design["nets"]
     pin_net = {}
@@ -447,6 +529,9 @@ def main():
     parser.add_argument("--chain-in", default="scan_in[%d]")
     parser.add_argument("--chain-out", default="scan_out[%d]")
     parser.add_argument("--avoid-last", default="*stage1*", help="flops that may not end a chain")
+    parser.add_argument("--ratio", metavar="LOW:HIGH", help="range of the die's height over its width")
+    parser.add_argument("--channels", action="append", default=[], metavar="MASTER:MICRONS",
+                        help="widest plain channel beside each placed block of a master")
     parser.add_argument("--pin-reach", type=float, default=30.0,
                         help="distance up to which a macro's pin edge counts as facing another macro")
     args = parser.parse_args()
@@ -472,6 +557,10 @@ def main():
     check_halos(report, design, macros, float(settings["macro_halo"]))
     check_orientations(report, design, macros, args.orient, args.orient_by_side)
     check_pin_edges(report, design, macros, args.pin_reach)
+    if args.ratio:
+        check_outline(report, design, args.ratio)
+    for rule in args.channels:
+        check_channels(report, design, macros, rule)
     check_pins(report, design, args.pins, settings["max_layer"], layers)
     check_layers(report, design, layers, settings["max_layer"],
                  settings.get("max_supply_layer", settings["max_layer"]))

@@ -21,6 +21,7 @@ foreach inst $trunk_cells {
 # double width and spacing on the trunk's long wires
 create_ndr -name clk_trunk -width *2 -spacing *2
 set tree_roots [concat [dict values $tap_nets] [dict values $direct_nets]]
+assign_ndr -ndr clk_trunk -net [$root_net getName]
 foreach net $trunk_nets {
   assign_ndr -ndr clk_trunk -net [$net getName]
   if {[lsearch -exact $tree_roots $net] < 0} {
@@ -102,11 +103,20 @@ proc pad_roots {roots target} {
       set inst [$block findInst $driver]
       set location [pin_centre [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]]
       unset_dont_touch [get_cells $driver]
+      # A clock gate is padded at its clock input, so that it stays level with
+      # the registers that launch its enable. Padded at its output, it would
+      # take the whole pad out of the enable's cycle.
+      set gated [string match ICG* [[$inst getMaster] getName]]
       for {set i 0} {$i < $count} {incr i} {
         dict incr counts $name
         set index [dict get $counts $name]
-        insert_buffer -buffer_cell $::pad_cell -net [get_nets $net] -location $location \
-          -buffer_name clk_pad_${name}_$index -net_name clk_pad_${name}_${index}_net
+        if {$gated} {
+          insert_buffer -buffer_cell $::pad_cell -load_pins [get_pins $driver/CLK] \
+            -buffer_name clk_pad_${name}_$index -net_name clk_pad_${name}_${index}_net
+        } else {
+          insert_buffer -buffer_cell $::pad_cell -net [get_nets $net] -location $location \
+            -buffer_name clk_pad_${name}_$index -net_name clk_pad_${name}_${index}_net
+        }
       }
       if {[lsearch -exact $::trunk_cells $inst] >= 0} {
         set_dont_touch [get_cells $driver]

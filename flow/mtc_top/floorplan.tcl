@@ -33,8 +33,14 @@ set slice_height [expr {[$master getHeight] / double($dbu)}]
 if {$die_width eq ""} {
   set die_width [expr {2 * ($edge_channel + $slice_width + $macro_halo) + $spine_width}]
 }
+# Pairs stand on a grid of 8.64 um, the least common multiple of the row
+# height and the M4 and M6 track pitches, so that every slice's pins lie on
+# the top's tracks. The channels between pairs are then 4.64 um.
+set pair_grid 8.64
+set foot_y [expr {ceil($foot_height / $pair_grid - 1e-6) * $pair_grid}]
+set pair_pitch [expr {floor(($slice_height + $pair_channel) / $pair_grid + 1e-6) * $pair_grid}]
 if {$die_height eq ""} {
-  set die_height [expr {4 * $slice_height + 3 * $pair_channel + $head_height + $foot_height}]
+  set die_height [expr {$foot_y + 3 * $pair_pitch + $slice_height + $head_height}]
 }
 set site asap7sc7p5t
 set row_height 0.27
@@ -54,7 +60,7 @@ proc snap {microns step} {
 
 # the left column is mirrored (MY), so every slice's pin edge faces the spine
 set edge_channel [expr {($die_width - $spine_width - 2 * $macro_halo - 2 * $slice_width) / 2.0}]
-set pair_channel [expr {($die_height - $head_height - $foot_height - 4 * $slice_height) / 3.0}]
+set pair_channel [expr {$pair_pitch - $slice_height}]
 puts [format "die %.1f x %.1f um, slice %.1f x %.1f um, edge channels %.2f um, channels between pairs %.2f um" \
   $die_width $die_height $slice_width $slice_height $edge_channel $pair_channel]
 if {$edge_channel < 0 || $edge_channel > $max_channel || $pair_channel < 0 || $pair_channel > $max_channel} {
@@ -64,7 +70,7 @@ if {$edge_channel < 0 || $edge_channel > $max_channel || $pair_channel < 0 || $p
 set pair_y {}
 dict for {index name} $slices {
   set pair [expr {$index / 2}]
-  set y [snap [expr {$foot_height + (3 - $pair) * ($slice_height + $pair_channel)}] $row_height]
+  set y [expr {$foot_y + (3 - $pair) * $pair_pitch}]
   dict set pair_y $pair $y
   if {$index % 2 == 0} {
     set x [snap $edge_channel $site_width]
@@ -101,9 +107,9 @@ source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
 
 # stations
-# The registers and clock gates of the head take the head strip, those of the
-# mid station the spine between pairs 1 and 2, and those of the foot the foot
-# strip and the bottom of the spine. Their logic is left free, so that the
+# The registers and clock gates of the head take the head strip under the top
+# edge's pin windows, those of the mid station the spine between pairs 1 and
+# 2, and those of the foot the foot strip and the bottom of the spine. Their logic is left free, so that the
 # return lanes can merge each pair's data where it passes that pair. The
 # regions are made after the scan swap, which replaces the flops.
 proc station_region {name boxes} {
@@ -127,7 +133,7 @@ proc station_region {name boxes} {
   puts "region $name: $count cells"
 }
 set mid_y [expr {([dict get $pair_y 1] + [dict get $pair_y 2] + $slice_height) / 2.0}]
-station_region u_head [list [list 0 $slices_top $die_width $die_height]]
+station_region u_head [list [list $top_left $slices_top $top_right $die_height]]
 station_region u_mid [list \
   [list $spine_left [expr {$mid_y - $mid_height / 2.0}] $spine_right [expr {$mid_y + $mid_height / 2.0}]]]
 station_region u_foot [list \

@@ -6,7 +6,7 @@ set ::mtc_scan_free 1
 
 # outline and floorplan
 # The die follows from the slice abstract unless TOP_WIDTH and TOP_HEIGHT are
-# given: 548 x 795 um for slices of 158 x 175 um. The spine is 210 um wide,
+# given: 488 x 975 um for slices of 128 x 220 um. The spine is 210 um wide,
 # because at 130 and 170 um the global routes overflowed at its mouth under
 # the head strip by 52,000 and 28,000 tracks.
 set die_width [flow_env TOP_WIDTH]
@@ -20,6 +20,7 @@ set pair_channel 10.0
 set max_channel 10.0
 set mid_height [flow_env TOP_MID_HEIGHT 90]
 set foot_reach [flow_env TOP_FOOT_REACH 30]
+set pin_overhang [flow_env TOP_PIN_OVERHANG 15]
 
 # placement
 set place_density [flow_env TOP_PLACE_DENSITY 0.45]

@@ -22,6 +22,7 @@ TOP_HEAD_HEIGHT ?= 40
 TOP_FOOT_HEIGHT ?= 25
 TOP_MID_HEIGHT ?= 90
 TOP_FOOT_REACH ?= 30
+TOP_PIN_OVERHANG ?= 15
 TOP_PLACE_DENSITY ?= 0.45
 TOP_REGISTER_PADDING ?= 2
 TOP_REPAIR_PERIODS ?= 950 800
@@ -37,7 +38,7 @@ TOP_ECO_KEEP_SLACK ?= 30
 
 TOP_SETTINGS = TOP_WIDTH=$(TOP_WIDTH) TOP_HEIGHT=$(TOP_HEIGHT) TOP_SPINE_WIDTH=$(TOP_SPINE_WIDTH) \
   TOP_HEAD_HEIGHT=$(TOP_HEAD_HEIGHT) TOP_FOOT_HEIGHT=$(TOP_FOOT_HEIGHT) \
-  TOP_MID_HEIGHT=$(TOP_MID_HEIGHT) TOP_FOOT_REACH=$(TOP_FOOT_REACH) \
+  TOP_MID_HEIGHT=$(TOP_MID_HEIGHT) TOP_FOOT_REACH=$(TOP_FOOT_REACH) TOP_PIN_OVERHANG=$(TOP_PIN_OVERHANG) \
   TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_REGISTER_PADDING=$(TOP_REGISTER_PADDING) \
   TOP_REPAIR_PERIODS="$(TOP_REPAIR_PERIODS)"
 TOP_CTS_SETTINGS = TOP_TRUNK_STEP=$(TOP_TRUNK_STEP)
@@ -173,11 +174,31 @@ top-all: top-place top-route top-gds
 -include $(TOOLS_DIR)/top_equiv.mk
 
 # floorplan and scan rules on the placed top
-TOP_CHECK = python3 scripts/check_floorplan.py --settings $(TOP_DIR)/setup.tcl \
-  $(foreach lef,$(ASAP7_LEFS) $(TOP_SLICE_LEF),--lef $(lef)) --chain-first 64 \
+# The outline is about twice as tall as wide, and no plain channel beside a
+# slice (to the die's side edge, between pairs, to the spine's rows past the
+# halo) is wider than 10 um, as the specification's floorplan gives them.
+TOP_CHECK_RULES = --settings $(TOP_DIR)/setup.tcl --chain-first 64 \
   --orient-by-side 'mtc_slice:MY:R0' --pins 'top:req_*,rsp_*,bvh_out_*' \
-  --pins 'bottom:miss_*,fill_*,bvh_in_*,csr_*,scan_*,clk_*,rst_*'
+  --pins 'bottom:miss_*,fill_*,bvh_in_*,csr_*,scan_*,clk_csr,rst_*' --pins 'left:clk_core' \
+  --ratio 1.8:2.2 --channels 'mtc_slice:10'
+TOP_CHECK = python3 scripts/check_floorplan.py $(foreach lef,$(ASAP7_LEFS) $(TOP_SLICE_LEF),--lef $(lef)) \
+  $(TOP_CHECK_RULES)
 
-.PHONY: top-check
+.PHONY: top-check top-check-bad
 top-check: $(TOP_OUT)/placed.odb
 	$(TOP_CHECK) $(TOP_OUT)/placed.def
+
+# a hand-made top of the old 548 x 795 um outline with wide channels, and a
+# slice abstract of its own, which the check must reject
+TOP_BAD_RULES := 'outline ratio' 'channel to die edge mtc_slice' 'channel between pairs mtc_slice' \
+  'channel to spine mtc_slice'
+
+top-check-bad:
+	@mkdir -p $(TOP_OUT)
+	@if python3 scripts/check_floorplan.py --lef $(ASAP7_TECH_LEF) --lef tests/cases/top_bad_outline.lef \
+	  $(TOP_CHECK_RULES) tests/cases/top_bad_outline.def > $(TOP_OUT)/check_bad.txt; then \
+	  echo "check passed a bad floorplan"; exit 1; fi
+	@for rule in $(TOP_BAD_RULES); do \
+	  grep -q "^FAIL $$rule:" $(TOP_OUT)/check_bad.txt || { echo "rule not caught: $$rule"; exit 1; }; \
+	done
+	@echo "bad top floorplan rejected on the outline and every channel"

@@ -148,14 +148,34 @@ puts [format "trunk: centre x %.1f, midpoint y %.1f, quarter points y %.1f and %
 
 # port to the midpoint of the spine
 # The port keeps its own net. Under another name, sign-off's netlist left
-# clk_core unread and the trunk's first buffer undriven.
+# clk_core unread and the trunk's first buffer undriven. A port on a side edge
+# reaches the spine along the channel between two pairs, which has no rows,
+# so the trunk's first buffer stands just inside the spine's edge.
 set root_net $clock_net
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 $root_net setSigType CLOCK
 set middle [list $centre_x $middle_y]
-set net [trunk_chain clk_trunk $port_xy $middle $root_net]
+set start $port_xy
+set spine_left 0.0
+set spine_right [expr {[$die xMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mtc_slice"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $centre_dbu} {
+    set spine_left [expr {max($spine_left, [$box xMax] / double($dbu) + $macro_halo)}]
+  } else {
+    set spine_right [expr {min($spine_right, [$box xMin] / double($dbu) - $macro_halo)}]
+  }
+}
+lassign $port_xy port_x port_y
+if {$port_x < $spine_left} {
+  set start [list [expr {$spine_left + 2.0}] $port_y]
+} elseif {$port_x > $spine_right} {
+  set start [list [expr {$spine_right - 2.0}] $port_y]
+}
+set net [trunk_chain clk_trunk $start $middle $root_net]
 
 # H-tree to the pair levels
 # Both halves mirror each other, so every pair level, and behind it every
