@@ -410,7 +410,10 @@ Where requests meet
    * - a fill with no entry
      - dropped and counted in ``DROPPED``; ``fill_ready`` is not held up.
    * - several slices return to one port
-     - the arbiter grants one slice a port each cycle. The order across slices is free.
+     - the arbiter grants the port to one slice each cycle, and the other returns
+       wait. A waiting return is granted in the next cycle unless its port or its
+       slice is granted to another return in that cycle (see Slice partition
+       ports). The order across slices is free.
    * - a register access during a core reset
      - the access waits, and is carried out and acknowledged after the reset.
    * - a hit on a line with a wrong parity bit
@@ -544,6 +547,19 @@ the spine addresses each slice by its own valid lines.
      - out
      - 8
      - chain outputs
+
+The rules below count the edge on which the mid station's arbiter registers a
+grant. A grant registered on edge ``x`` is on ``ret_grant`` after edge ``x``
+for a slice of pairs 2 and 3, and after edge ``x+1`` for a slice of pairs 0 and
+1, which the arbiter grants one cycle later for the same head slot. A return is
+waiting from the cycle in which its ``ret_req`` pulse is high until its grant
+is registered. On each edge the arbiter registers at most one grant for each
+port and at most one for each slice, and it registers a grant for every waiting
+return unless, on that edge, it registers a grant of the return's port or of
+its slice for another return. So a return whose pulse is high after edge ``e``
+is granted on edge ``e+1`` unless its port or its slice goes to another return
+there, and a return that waits past edge ``x`` is granted on edge ``x+1``
+unless its port or its slice goes to another return there.
 
 A slice's return output is registered on the edge after its grant is
 registered, so a return granted to a slice of pairs 2 and 3 reaches the head's

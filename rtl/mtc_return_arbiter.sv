@@ -20,16 +20,23 @@ module mtc_return_arbiter
   logic [NUM_SLICES-1:0][PORTS-1:0][COUNT_W-1:0] count_next;
   logic [NUM_SLICES-1:0][PORTS-1:0][2:0]         level_rotated;
   logic [NUM_SLICES-1:0][PORTS-1:0]              request_q;
+  logic [NUM_SLICES-1:0][PORTS-1:0]              waiting_q;
   logic [NUM_SLICES-1:0][PORTS-1:0]              eligible;
   logic [SEL_W-1:0]                              first;
+  logic [NUM_SLICES-1:0][SEL_W-1:0]              this_slice;
+  logic [NUM_SLICES-1:0][PORTS-1:0]              waiting_rotated;
+  logic [NUM_SLICES-1:0][PORTS-1:0]              waiting_candidate;
+  logic [NUM_SLICES-1:0][PORTS-1:0]              waiting_match_rotated;
   logic [NUM_SLICES-1:0][PORTS-1:0]              rotated_match;
   logic [NUM_SLICES-1:0][PORTS-1:0]              proposal_rotated;
   logic [NUM_SLICES-1:0][PORTS-1:0]              previous_rotated;
   logic [NUM_SLICES-1:0][PORTS-1:0]              proposal;
+  logic [NUM_SLICES-1:0][PORTS-1:0]              waiting_match;
   logic [NUM_SLICES-1:0]                         slice_open;
   logic [NUM_SLICES-1:0][SEL_W-1:0]              next_slice;
   logic [NUM_SLICES-1:0][PORTS-1:0]              match_shifted;
   logic [NUM_SLICES-1:0][PORTS-1:0]              proposal_shifted;
+  logic [NUM_SLICES-1:0][PORTS-1:0]              waiting_shifted;
   logic [NUM_SLICES-1:0][PORTS-1:0]              candidate;
   logic                                          idle_next;
   logic [NUM_SLICES-1:0][PORTS-1:0]              new_match;
@@ -37,6 +44,7 @@ module mtc_return_arbiter
   logic [PORTS-1:0]                              port_free;
   logic [NUM_SLICES-1:0]                         slice_free;
   logic [PORTS-1:0]                              port_open;
+  logic [PORTS-1:0]                              port_left;
   logic [NUM_SLICES-1:0][PORTS-1:0]              grant;
   logic [NUM_SLICES-1:0][PORTS-1:0]              grant_late;
   logic [PORTS-1:0]                              lower_granted;
@@ -53,11 +61,14 @@ module mtc_return_arbiter
 
   // The counts take this cycle's pulses and matches one cycle late, from registers, so the
   // pulses from the slices only reach the grant. A count therefore lags the true number
-  // pending by one cycle, and a pulse that found no free port becomes eligible a cycle later.
+  // pending by one cycle, and the proposal made from it is registered before the grant, so a
+  // pulse that found no free port or slice would wait three cycles for the counts. It waits
+  // one cycle in waiting_q instead, from which a stage after the proposal grants it if its
+  // port and slice are free; if not, it is eligible for the next cycle's proposal.
   //
   // The proposal is worked out in a frame rotated by "first". Since first steps by one each
   // cycle, a proposal moves into the next frame by a fixed shift, and only the counts and
-  // their pending step pass a rotating multiplexer.
+  // their pending step, and the waiting pulses, pass a rotating multiplexer.
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -72,15 +83,51 @@ module mtc_return_arbiter
     end
   end
 
-  // A count of one may hold the item of last cycle's proposal and one of two may also hold
-  // this cycle's, so each outstanding proposal takes one from the lagging count. The rotated
-  // counts are kept as levels (three or more, two, one) for a short compare.
+  // waiting pulses in this cycle's frame
+  always_comb begin
+    for (int i = 0; i < NUM_SLICES; i++) begin
+      this_slice[i] = SEL_W'(i) + first;
+      waiting_rotated[i] = waiting_q[this_slice[i]];
+    end
+  end
+
+  // Waiting pulses take the ports and slices that the proposal left free, slice "first"
+  // first. A slice sends at most one pulse a cycle, so a priority for each port makes a
+  // matching. The stage reads registers only, so the proposal can see which pulses it leaves.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_open[p] = proposal_rotated[0][p] == 1'b0;
+      for (int i = 1; i < NUM_SLICES; i++) begin
+        port_open[p] = port_open[p] && !proposal_rotated[i][p];
+      end
+    end
+    for (int i = 0; i < NUM_SLICES; i++) begin
+      waiting_candidate[i] = waiting_rotated[i] & {PORTS{proposal_rotated[i] == '0}};
+    end
+    for (int i = 0; i < NUM_SLICES; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic blocked;
+        blocked = 1'b0;
+        for (int j = 0; j < i; j++) begin
+          blocked = blocked | waiting_candidate[j][p];
+        end
+        waiting_match_rotated[i][p] = waiting_candidate[i][p] && port_open[p] && !blocked;
+      end
+    end
+  end
+
+  // A count of one may hold the item of last cycle's proposal or waiting grant, and one of
+  // two may also hold this cycle's proposal, so each outstanding grant of a counted item
+  // takes one from the lagging count. The rotated counts are kept as levels (three or more,
+  // two, one) for a short compare. A waiting pulse is not counted yet, and is eligible if
+  // the waiting stage leaves it.
   always_comb begin
     for (int i = 0; i < NUM_SLICES; i++) begin
       for (int p = 0; p < PORTS; p++) begin
         eligible[i][p] = level_rotated[i][p][2]
                       || (level_rotated[i][p][1] && !(proposal_rotated[i][p] && previous_rotated[i][p]))
-                      || (level_rotated[i][p][0] && !proposal_rotated[i][p] && !previous_rotated[i][p]);
+                      || (level_rotated[i][p][0] && !proposal_rotated[i][p] && !previous_rotated[i][p])
+                      || (waiting_rotated[i][p] && !waiting_match_rotated[i][p]);
       end
     end
   end
@@ -107,27 +154,29 @@ module mtc_return_arbiter
       logic [SEL_W-1:0] position;
       position = SEL_W'(s) - first;
       proposal[s] = proposal_rotated[position];
-      slice_open[s] = proposal[s] == '0;
+      waiting_match[s] = waiting_match_rotated[position];
+      slice_open[s] = proposal[s] == '0 && waiting_match[s] == '0;
     end
   end
 
-  // slice that each rotated cell takes in the next frame, and the proposals moved into it
+  // slice that each rotated cell takes in the next frame, and the grants moved into it
   always_comb begin
     for (int i = 0; i < NUM_SLICES; i++) begin
       next_slice[i] = SEL_W'(i) + first + 1'b1;
       match_shifted[i] = rotated_match[(i + 1) % NUM_SLICES];
       proposal_shifted[i] = proposal_rotated[(i + 1) % NUM_SLICES];
+      waiting_shifted[i] = waiting_match_rotated[(i + 1) % NUM_SLICES];
     end
   end
 
-  // pulses of this cycle take the ports and slices that the proposal left free, the lowest
-  // slice first. They arrive late from the slices, so they only pass this short stage,
-  // written as a flat priority rather than a chain.
+  // pulses of this cycle take the ports and slices that the proposal and the waiting stage
+  // left free, the lowest slice first. They arrive late from the slices, so they only pass
+  // this short stage, written as a flat priority rather than a chain.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      port_open[p] = proposal_rotated[0][p] == 1'b0;
-      for (int i = 1; i < NUM_SLICES; i++) begin
-        port_open[p] = port_open[p] && !proposal_rotated[i][p];
+      port_left[p] = port_open[p];
+      for (int i = 0; i < NUM_SLICES; i++) begin
+        port_left[p] = port_left[p] && !waiting_match_rotated[i][p];
       end
     end
     for (int s = 0; s < NUM_SLICES; s++) begin
@@ -140,10 +189,10 @@ module mtc_return_arbiter
         for (int q = 0; q < s; q++) begin
           blocked = blocked | candidate[q][p];
         end
-        new_match[s][p] = candidate[s][p] && port_open[p] && !blocked;
+        new_match[s][p] = candidate[s][p] && port_left[p] && !blocked;
       end
     end
-    match = proposal | new_match;
+    match = proposal | waiting_match | new_match;
   end
 
   always_ff @(posedge clk) begin
@@ -151,6 +200,7 @@ module mtc_return_arbiter
       count <= '0;
       level_rotated <= '0;
       request_q <= '0;
+      waiting_q <= '0;
       first <= '0;
       proposal_rotated <= '0;
       previous_rotated <= '0;
@@ -166,8 +216,9 @@ module mtc_return_arbiter
         end
       end
       proposal_rotated <= match_shifted;
-      previous_rotated <= proposal_shifted;
+      previous_rotated <= proposal_shifted | waiting_shifted;
       request_q <= ret_req;
+      waiting_q <= ret_req & ~new_match;
       first <= first + 1'b1;
       grant <= match;
       grant_late <= grant;
