@@ -72,7 +72,7 @@ Units
      - per-slice input-queue credits, four request lanes broadcast down the spine through the mid station, per-slice valid lines
    * - top
      - return arbiter
-     - at the mid station, a matching of slices to return ports with at most one grant per slice and one per port a cycle, from per-slice, per-port pending counts
+     - at the mid station, a matching of slices to return ports with at most one grant per slice and one per port a cycle, from per-slice, per-port pending counts; a waiting return is granted in every cycle in which neither its port nor its slice is granted to another return
    * - top
      - return lanes
      - four 738-bit AND-OR lanes, one per return port, registered at the mid station (pairs 2 and 3) and at the head (all pairs)
@@ -110,6 +110,16 @@ Units
 Every request from a slice to an arbiter (a return, a miss) is a one-cycle pulse
 for exactly one item, and the arbiter counts pending items per slice, so a
 registered grant never sends an item twice.
+
+The return arbiter proposes its matching one cycle ahead from its counts. A
+pulse that finds its port or its slice taken waits one cycle in a register,
+from which it takes a port and slice that the proposal leaves free, and the
+pulses of the cycle take what is left; a waiting pulse that finds none is in
+the next cycle's proposal. So in every cycle the arbiter grants each waiting
+return whose port and slice it grants to no other return, and a return that
+finds its port taken is granted in the next cycle unless its port or its slice
+goes to another return in that cycle (interface specification, Slice partition
+ports).
 
 Broadcast registers are copied so that each copy drives one pair, or one slice
 of the last pair: the request lanes at the mid station, the fill at the mid
@@ -261,69 +271,130 @@ Timing budgets
      - 100 ps inside the slice
      - every slice input and output is registered next to its pin, so the spine keeps about 500 ps of a cycle
    * - one-cycle spine segment
-     - about 400 um
+     - at most 475 um
      - bounded by registers at the head, the mid station and the foot
 
-Every budget counts from the mean clock arrival at the registers. Every input
-is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. The 400 um
-segment fits a cycle at the slow corner on M5 and M7, and on M3 with repeaters
-(about 225 ps with LVT repeaters), so the router may use all three.
+Every budget counts from the mean clock arrival at the registers. Every data
+input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
+``clk_core`` is driven by the parent's clock tree, which the constraints model
+as a ``BUFx16f_ASAP7_75t_SL``. The segments are 468 um from the foot to the mid
+station and 475 um from the mid station to the head. A 400 um wire takes about
+225 ps at the slow corner on M3 with LVT repeaters, so 475 um takes about
+270 ps with repeaters on every spine net longer than 400 um, and the router
+may use M3, M5 and M7.
 
 Floorplan
 ---------
 
-The plan's first outline was 392 um wide and 795 um tall, two slices of 120 um,
-a 130 um spine, a 5 um halo between each slice and the spine and a 6 um channel
-at each die edge. Synthesis and layout moved two of these sizes, as below, and
-the outline is now 548 um wide and 795 um tall. Its height is four slices of
-175 um, three 10 um channels between pairs, the 40 um head strip and the 25 um
-foot strip. The right column is placed R0 and the left column MY, so every
-slice's pins face the spine. Pair 0 is at the top, next to the request and
-return ports, and pair 3 at the bottom, next to the miss and fill ports. Slice
-``2k`` is on the left of pair ``k``. The head strip is 40 um tall, because each
-return port's 738 wires fan out to its own quarter of the top edge. The top
-edge carries 3,681 signal pins (requests 216, returns 2,952, BVH out 513) and
-the bottom edge 1,537. The foot strip holds the fill input, the miss arbiter,
-the register port, BVH station 1 and the reset control. The mid station sits in
-the spine between pairs 1 and 2.
+The outline is 488 um wide and 975 um tall, 2.0 times as tall as wide, and
+takes 475,800 um2. Its height is four slices of 220 um, three 10 um channels
+between pairs, the 40 um head strip and the 25 um foot strip. Its width is two
+slices of 128 um, a 5 um halo between each slice and the spine, a 6 um channel
+at each side edge and the 210 um spine. The right column is placed R0 and the
+left column MY, so every slice's pins face the spine. Pair 0 is at the top,
+next to the request and return ports, and pair 3 at the bottom, next to the
+miss and fill ports. Slice ``2k`` is on the left of pair ``k``. The foot strip
+holds the fill input, the miss arbiter, the register port, BVH station 1 and
+the reset control. The mid station sits in the spine between pairs 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - size
+     - reason
+   * - slice
+     - 128 x 220 um
+     - 62% utilization, two tiers of data SRAMs
+   * - spine
+     - 210 um
+     - vertical tracks at the top pair
+   * - slice to spine halo
+     - 5 um
+     - clock leaf buffers and pin access
+   * - side edge channel
+     - 6 um
+     - plain channel, no rows
+   * - channel between pairs
+     - 10 um
+     - plain channel, carries the clock port's wire between pairs 1 and 2
+   * - head strip
+     - 40 um
+     - return, request and BVH output registers
+   * - foot strip
+     - 25 um
+     - fill, miss, register port, BVH station 1, reset control
 
 The spine's width is set by vertical tracks. The plan counted about 4,700
 wires at the top pair: the four return lanes (2,952), the fill broadcast (765),
 the BVH bus (513), the request lanes and valid lines (244) and about 250
 control wires. M3, M5 and M7 give about 64 vertical tracks a micron together,
-and at 60% of them usable that needs 123 um, hence 130 um. The first placed top
-counted up to 6,633 nets across the spine between pairs 0 and 1, because pair
-1's return outputs run past pair 0 to the head and the broadcast registers are
-copied a pair, and global routing overflowed by 52,048 tracks at the spine's
-mouth under the head strip. With a 170 um spine the overflow was 27,597 tracks
-and with 210 um 97, so the spine is 210 um wide. The outline is then 1.45 times
-as tall as wide, not about twice; a narrower, taller slice would restore the
-ratio and is open.
+and at 60% of them usable that needs 123 um, hence the plan's 130 um. The first
+placed top counted up to 6,633 nets across the spine between pairs 0 and 1,
+because pair 1's return outputs run past pair 0 to the head and the broadcast
+registers are copied a pair, and global routing overflowed by 52,048 tracks at
+the spine's mouth under the head strip. With a 170 um spine the overflow was
+27,597 tracks and with 210 um 97, so the spine is 210 um wide.
 
-Inside a slice the ten SRAMs take 8,778 um2. The first synthesis gave 38,921
-cells (14,457 flops) against the plan's 35,000, so the slice is 158 um by 175 um
-(27,650 um2) for 62% utilization, where the plan's 120 um would have given
-about 80%. The six data SRAMs stand in two tiers of three against the slice's
-outer edge, and the four tag SRAMs sit beside the compare logic near the inner
-edge. All SRAM pins are on the macro's left edge on M4; the first data column
-and the tags face the logic, and the two outer data columns face each other
-across a pin channel, so no pin edge faces another macro's back. The slice's
-pins are on M4 and M6 along its inner edge: the fill and return data buses
-alternate bit by bit over the whole edge, and the request lanes and control
-pins sit around its middle, nearest the mid station's lanes. Slices route on M1
-to M6 and the top on M1 to M7; M8 and M9 carry only power.
+With a 210 um spine, slices of the plan's shape gave a block 548 um wide and
+795 um tall, 1.45 times as tall as wide. The slice is therefore narrower and
+taller at the same area. Inside it the ten SRAMs take 8,778 um2, and the first
+synthesis gave 38,921 cells (14,457 flops, about 8,650 um2 of cells at
+placement) against the plan's 35,000, so 62% utilization needs about
+28,100 um2. The six data SRAMs (16.72 x 84 um) stand in two tiers of three
+against the slice's outer edge, 62 um wide with the 10 um pin channel between
+the two outer columns and 172 um tall with their halos from the bottom edge,
+which leaves a 66 um wide band for the logic and a 46 um strip above the
+tiers. All SRAM pins are on
+the macro's left edge on M4. The first data column and the tags face the logic,
+and the two outer data columns face each other across the pin channel, so no
+pin edge faces another macro's back. The four tag SRAMs stand in one stack
+beside the compare logic, 17.5 um in from the inner edge. The slice's 1,789
+pins are on M4 and M6 along its inner edge at a pitch of 0.122 um. The fill and
+return data buses alternate bit by bit over the whole edge, and the request
+lanes and control pins sit around its middle, nearest the mid station's lanes.
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+
+The top edge carries 3,681 signal pins: each traversal port's request and
+return (792 pins), and the BVH output (513). They stand above the spine and
+15 um beyond it on either side, in windows for port 0, port 1, the BVH output,
+port 2 and port 3 from left to right, each as wide as its share of the pins.
+At two tracks apart on M5 and M7 a micron holds about 18 pins, so the windows
+take 204 of their 240 um. The head station's registers and clock gates are
+placed in a region under the windows, so a return lane rises straight up the
+spine to its port, and only 15 um of each side of the head strip is crossed
+sideways. The bottom edge carries 1,537 pins in the same 240 um under the
+spine: fill and miss ports on the left, then ``clk_csr`` and the resets, the
+register port, the scan ports and the BVH input on the right, each window in
+proportion to its pins and at least 4 um wide. Under a slice column the foot
+strip has about 550 usable horizontal tracks, too few for the 765 fill wires to
+turn into the spine there. ``clk_core`` is on the left edge, level with the
+channel between pairs 1 and 2.
 
 Clock distribution
 ------------------
 
-``clk_core`` enters at the bottom centre. A trunk runs up the spine to its
-midpoint and branches as an H-tree to the four pair levels, then left and right
-to the two slice clock pins of each pair, so all eight slice pins are at equal
-depth. The head, foot, mid station and BVH stations take taps of the same trunk
-at the same depth. Inside a slice the SRAM clock pins are on the register tree,
-at most 15 ps early. Mirrored slices take their clock from opposite sides, so
-the trunk gives every slice pin the same slew, and one slice budget must hold
-in every placed instance.
+``clk_core`` enters on the left edge, level with the channel between pairs 1
+and 2. Its wire crosses the side channel and runs along that channel to the
+trunk's first buffer just inside the spine, and the trunk continues to the
+spine's midpoint. There it branches as an H-tree to the four pair levels, and
+then left and right to the two slice clock pins of each pair, so all eight
+slice pins are at equal depth. A trunk from the bottom centre would climb
+480 um to the midpoint, against 141 um of port wire and 103 um of trunk from
+the side. The port wire is routed at twice the width and spacing, as the
+trunk is. The head, foot, mid station and BVH stations take taps at the pair
+levels, and each tap's registers and clock gates get delay buffers until their
+mean arrival is that of the slice pins plus the slice's own tree. Inside a
+slice the SRAM clock pins are on the register tree, at most 15 ps early.
+Mirrored slices take their clock from opposite sides, so the trunk gives every
+slice pin the same slew, and one slice budget must hold in every placed
+instance.
+
+Trunk buffers are ``BUFx16f_ASAP7_75t_SL`` at most 90 um apart, each stage
+about 27 ps with its wire at the slow corner after routing. The budget below is
+at the slow corner with the clock wires extracted, and the insertion figures
+include flat timing's 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -332,21 +403,36 @@ in every placed instance.
    * - budget
      - target
      - limit
-   * - port to slice clock pin
-     - 340 ps
+   * - port wire to the first trunk buffer
+     - 25 ps
+     -
+   * - trunk to the spine's midpoint (two stages)
+     - 65 ps
+     -
+   * - H-tree and leaf buffers to each slice clock pin (six stages)
+     - 170 ps
      -
    * - slice pin to its flops and SRAM pins
-     - 220 ps
+     - 230 ps
      -
-   * - insertion, port to every flop and SRAM pin
-     - 560 ps
-     - 650 ps
+   * - routing detours and the late derate
+     - 50 ps
+     -
+   * - insertion, port to every flop and SRAM pin, flat at SS
+     - 540 ps
+     - 620 ps for layout, 650 ps limit
    * - skew within a slice, SRAM pins included
      - 45 ps
      - 60 ps
    * - skew across the block
      - 90 ps
      - 120 ps
+
+The 620 ps layout limit keeps 30 ps of the specification's 650 ps for the
+difference between the flow's extraction and sign-off's. The layout of the
+548 um outline, whose trunk climbed from the bottom centre through twelve
+stages to the slice pins, reached the slice pins at 381 to 420 ps and its
+latest spine flop at 657.7 ps. Eight stages from the side save about 100 ps.
 
 Power
 -----
