@@ -35,6 +35,30 @@ bench-verilator:
 	  || { tail -n 20 $(VERILATOR_BENCH_DIR)/build.log; exit 1; }
 	cd $(SIM_ROOT) && scripts/bench_runs.sh $(VERILATOR_BENCH_DIR) "" $(VERILATOR_BENCH_DIR)/obj/bench
 
+# The latency run against the return arbiter of 9378364, which sends a return that waits for its
+# port three cycles late. The run must fail, and on the bench's return slot check.
+BENCH_BAD_DIR ?= build/bench_bad
+BENCH_BAD_ARBITER := tests/cases/return_arbiter_late.sv
+BENCH_BAD_MESSAGE := neither the port nor the slice returns anything
+
+.PHONY: bench-bad
+bench-bad:
+	cd $(SIM_ROOT) && rm -rf $(BENCH_BAD_DIR) && $(PYTHON) scripts/bench_lists.py $(BENCH_DESIGN) $(BENCH_BAD_DIR)
+	cd $(SIM_ROOT) && sed -i 's|^rtl/mtc_return_arbiter\.sv$$|$(BENCH_BAD_ARBITER)|' $(BENCH_BAD_DIR)/files.f
+	@cd $(SIM_ROOT) && grep -qx '$(BENCH_BAD_ARBITER)' $(BENCH_BAD_DIR)/files.f \
+	  || { echo "FAIL bench-bad: no return arbiter to replace in the bench's files"; exit 1; }
+	@cd $(SIM_ROOT) && run=$$(grep -m 1 '^+test=latency ' $(BENCH_BAD_DIR)/runs.txt) \
+	  || { echo "FAIL bench-bad: no latency run in $(BENCH_DESIGN)"; exit 1; }; \
+	if $(SIM_TOOL) sim -f $(BENCH_BAD_DIR)/files.f --top $$(cat $(BENCH_BAD_DIR)/top.txt) \
+	    --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --seed 1 $$run > $(BENCH_BAD_DIR)/latency.log 2>&1; then \
+	  echo "FAIL bench-bad: the latency run passed on the late return arbiter"; exit 1; \
+	fi; \
+	if ! grep -m 1 '^ERROR.*$(BENCH_BAD_MESSAGE)' $(BENCH_BAD_DIR)/latency.log; then \
+	  tail -n 5 $(BENCH_BAD_DIR)/latency.log; \
+	  echo "FAIL bench-bad: the latency run failed, but not on a return left waiting"; exit 1; \
+	fi; \
+	echo "bench-bad: the latency run fails on the late return arbiter, as it must"
+
 # every installed tool that the build calls
 .PHONY: tools-check
 tools-check:
