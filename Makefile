@@ -35,7 +35,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci: ci-function ci-flow ci-equiv ci-early ci-checks
 
-# both levels' function checks side by side, then the four-slice throughput
+# both levels' function checks side by side, then the four-slice throughput and the bench's bad case
 ci-function:
 	mkdir -p $(BUILD)
 	signoff run signoff/mtc_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function \
@@ -46,6 +46,7 @@ ci-function:
 	tail -25 $(BUILD)/ci_top_function.log; tail -25 $(BUILD)/ci_slice_function.log; \
 	test $$top = 0 && test $$slice = 0
 	scripts/four_slice.sh
+	$(MAKE) bench-bad
 
 # both levels to GDS
 # Each level runs alone, on the thread count that its recorded runs used, so
@@ -65,7 +66,8 @@ ci-early: ci-flow
 	signoff run signoff/mtc_top.toml --early $(TOP_OUT)/placed.def --out $(SIGNOFF_OUT)/ci_top_early
 
 ci-checks: ci-flow
-	$(MAKE) slice-check slice-check-bad top-check slice-scripts slice-scripts-bad top-scripts-bad flat-table-bad gate-bad
+	$(MAKE) slice-check slice-check-bad top-check top-check-bad slice-scripts slice-scripts-bad top-scripts-bad \
+	  flat-table-bad gate-bad
 	$(MAKE) slice-gate
 	$(MAKE) top-gate
 	$(MAKE) scan-shift-slice scan-shift-top scan-shift-bad

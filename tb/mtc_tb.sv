@@ -309,6 +309,14 @@ module mtc_tb;
   int unsigned last_return_cycle = 0;
   int unsigned watched_return [logic [RAY_W+1:0]];
 
+  // return slots of hits whose issue in their slice the bench can tell, by port and ray tag
+  localparam int SLICE_ENTRY = 3;
+  bit slot_check = 0;
+  int unsigned slot_due [logic [RAY_W+1:0]];
+  int slot_slice [logic [RAY_W+1:0]];
+  int watched_due [logic [RAY_W+1:0]];
+  int unsigned slice_issue [8];
+
   // decoder model
   fill_t decoder_queue [$];
   fill_t stale_fills [$];
@@ -403,6 +411,8 @@ module mtc_tb;
   function automatic void flush_core();
     outstanding.delete();
     inflight_key.delete();
+    slot_due.delete();
+    slot_slice.delete();
     bvh_expected.delete();
     bvh_taken = 0;
     epoch++;
@@ -595,6 +605,9 @@ module mtc_tb;
         end else begin
           inflight_key[item.key] = 1;
         end
+        if (slot_check && item.expect_hit == EXPECT_HIT) begin
+          plan_slot(port, item.tag, item.key);
+        end
         seen_lookups++;
         request_taken[port] = cycle;
         if (measuring) begin
@@ -608,10 +621,16 @@ module mtc_tb;
   endfunction
 
   function automatic void sample_returns();
+    bit port_busy [PORTS];
+    bit slice_busy [8];
+    foreach (slice_busy[slice]) begin
+      slice_busy[slice] = 0;
+    end
     for (int port = 0; port < PORTS; port++) begin
       logic [RAY_W-1:0] tag;
       logic hit;
       lookup_t entry;
+      port_busy[port] = rsp_valid[port] !== 1'b0;
       if (rsp_valid[port] !== 1'b1) begin
         continue;
       end
@@ -628,6 +647,15 @@ module mtc_tb;
       end
       entry = outstanding[{2'(port), tag}];
       outstanding.delete({2'(port), tag});
+      slice_busy[slice_of(entry.key)] = 1;
+      if (slot_due.exists({2'(port), tag})) begin
+        if (cycle < slot_due[{2'(port), tag}]) begin
+          fail($sformatf("return of slice %0d on port %0d came %0d cycles before the slot that the bench gave it",
+                         slot_slice[{2'(port), tag}], port, slot_due[{2'(port), tag}] - cycle));
+        end
+        slot_due.delete({2'(port), tag});
+        slot_slice.delete({2'(port), tag});
+      end
       if (inflight_key[entry.key] <= 1) begin
         inflight_key.delete(entry.key);
       end else begin
@@ -668,7 +696,57 @@ module mtc_tb;
         window_hits += hit;
       end
     end
+    check_slots(port_busy, slice_busy);
   endfunction
+
+  // A hit enters its slice's input queue three edges after its transfer, behind the lookups of
+  // lower ports in the same cycle, and the slice issues one lookup a cycle. The bench sees an
+  // uncontended return one edge after the head registers it.
+  function automatic void plan_slot(input int port, input logic [RAY_W-1:0] tag, input logic [KEY_W-1:0] key);
+    int slice;
+    int unsigned arrival;
+    int unsigned issue;
+    slice = slice_of(key);
+    arrival = cycle + SLICE_ENTRY;
+    issue = slice_issue[slice] >= arrival ? slice_issue[slice] + 1 : arrival;
+    slice_issue[slice] = issue;
+    slot_due[{2'(port), tag}] = cycle + HIT_LATENCY + 1 + (issue - arrival);
+    slot_slice[{2'(port), tag}] = slice;
+    if (watched_return.exists({2'(port), tag})) begin
+      watched_due[{2'(port), tag}] = int'(slot_due[{2'(port), tag}]);
+    end
+  endfunction
+
+  // The arbiter grants each port to one slice and each slice to one port a cycle, and acts on
+  // a waiting return in the next cycle. A port and a slice that both send nothing while a return
+  // between them waits therefore mean a missed grant.
+  function automatic void check_slots(input bit port_busy [PORTS], input bit slice_busy [8]);
+    logic [RAY_W+1:0] late [$];
+    foreach (slot_due[ray]) begin
+      if (slot_due[ray] <= cycle && !port_busy[int'(ray[RAY_W +: 2])] && !slice_busy[slot_slice[ray]]) begin
+        late.push_back(ray);
+      end
+    end
+    foreach (late[index]) begin
+      fail($sformatf("return of slice %0d to port %0d, due in cycle %0d, not sent in cycle %0d, where neither the port nor the slice returns anything",
+                     slot_slice[late[index]], late[index][RAY_W +: 2], slot_due[late[index]], cycle));
+      slot_due.delete(late[index]);
+      slot_slice.delete(late[index]);
+    end
+  endfunction
+
+  task automatic slots_on();
+    foreach (slice_issue[slice]) begin
+      slice_issue[slice] = 0;
+    end
+    slot_check = 1;
+  endtask
+
+  task automatic slots_off();
+    slot_check = 0;
+    slot_due.delete();
+    slot_slice.delete();
+  endtask
 
   function automatic void sample_misses();
     if (!core_falling && !core_reset_seen && previous_miss_stalled) begin
@@ -1226,6 +1304,7 @@ module mtc_tb;
   task automatic test_latency();
     logic [KEY_W-1:0] keys [PORTS][8];
     int unsigned first;
+    int trial;
     for (int slice = 0; slice < slices; slice++) begin
       for (int port = 0; port < PORTS; port++) begin
         keys[port][slice] = fresh_key(slice, random_below(SETS));
@@ -1239,6 +1318,7 @@ module mtc_tb;
     end
 
     // every slice answers one port in one burst
+    slots_on();
     first = seen_returns;
     for (int slice = 0; slice < slices; slice++) begin
       send(0, keys[slice % PORTS][slice], EXPECT_HIT, 1'b0);
@@ -1261,15 +1341,28 @@ module mtc_tb;
       fail("all ports to all slices: returns missing");
     end
 
-    // three slices to one port, at every port and rotation step
-    for (int trial = 0; trial < PORTS * $size(RETURN_GROUPS) * ROTATION_STEPS; trial++) begin
-      int group [3];
-      foreach (group[index]) begin
-        group[index] = RETURN_GROUPS[(trial / ROTATION_STEPS) % $size(RETURN_GROUPS)][index] % slices;
+    // two slices to one port, every pair of slices on every port
+    trial = 0;
+    for (int low = 0; low < slices; low++) begin
+      for (int high = low + 1; high < slices; high++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          returns_together(port, '{low, high}, trial % ROTATION_STEPS, '{keys[0][low], keys[0][high]});
+          trial++;
+        end
       end
-      three_returns(trial / ($size(RETURN_GROUPS) * ROTATION_STEPS), group, trial % ROTATION_STEPS,
-                    '{keys[0][group[0]], keys[0][group[1]], keys[0][group[2]]});
     end
+
+    // three slices to one port, at every port and rotation step
+    for (trial = 0; trial < PORTS * $size(RETURN_GROUPS) * ROTATION_STEPS; trial++) begin
+      int group [$];
+      logic [KEY_W-1:0] resident [$];
+      for (int index = 0; index < 3; index++) begin
+        group.push_back(RETURN_GROUPS[(trial / ROTATION_STEPS) % $size(RETURN_GROUPS)][index] % slices);
+        resident.push_back(keys[0][group[index]]);
+      end
+      returns_together(trial / ($size(RETURN_GROUPS) * ROTATION_STEPS), group, trial % ROTATION_STEPS, resident);
+    end
+    slots_off();
 
     for (int slice = 0; slice < slices; slice++) begin
       hammer_slice(slice, keys[0][slice]);
@@ -1277,17 +1370,28 @@ module mtc_tb;
     check_counters("latency");
   endtask
 
-  // Hits for the other ports are queued ahead of the lookup in two of the three slices, so that
-  // all three lookups reach compare together. Those hits leave earlier, on other ports.
-  // How soon the arbiter acts on a return that found its port taken is left open, so the wait
-  // before the second return is not checked. The second and third wait for the port from the
-  // same cycle, and the arbiter grants a port to some slice in every cycle in which a count is
-  // pending for it, so the third must follow the second in the next cycle.
-  task automatic three_returns(input int port, input int group [3], input int phase,
-                               input logic [KEY_W-1:0] resident [3]);
+  function automatic string join_numbers(input int values [$]);
+    string text;
+    text = "";
+    foreach (values[index]) begin
+      text = {text, index > 0 ? " " : "", $sformatf("%0d", values[index])};
+    end
+    return text;
+  endfunction
+
+  // Each slice of the group gets hits for other ports ahead of its lookup, one fewer in each later
+  // slice, so that all lookups of the group reach compare together. Those hits leave earlier, on
+  // other ports. The returns of the group then wait for the port from the same cycle. The arbiter
+  // grants the port to one slice a cycle and acts on a waiting return in the next cycle, so the
+  // returns must come in consecutive cycles.
+  task automatic returns_together(input int port, input int group [$], input int phase,
+                                  input logic [KEY_W-1:0] resident [$]);
+    string counts [4] = '{"no", "one", "two", "three"};
+    string places [3] = '{"first", "second", "third"};
     int others [$];
-    logic [RAY_W+1:0] watched [3];
-    int unsigned seen [$];
+    logic [RAY_W+1:0] watched [$];
+    int due [$];
+    int seen [$];
 
     for (int other = 0; other < PORTS; other++) begin
       if (other != port) begin
@@ -1298,25 +1402,37 @@ module mtc_tb;
       core_wait(1);
     end
     watched_return.delete();
-    for (int step = 0; step < 3; step++) begin
-      for (int index = 0; index < 3 - step; index++) begin
+    watched_due.delete();
+    foreach (group[step]) begin
+      for (int index = 0; index < group.size() - step; index++) begin
         send(others[index], resident[step], EXPECT_HIT, 1'b0);
       end
       core_wait(1);
-      watched[step] = {2'(port), push_request(port, resident[step], EXPECT_HIT, 1'b0)};
+      watched.push_back({2'(port), push_request(port, resident[step], EXPECT_HIT, 1'b0)});
       watched_return[watched[step]] = 0;
     end
-    wait_quiet("three slices to one port");
+    wait_quiet($sformatf("%s slices to one port", counts[group.size()]));
 
     foreach (watched[index]) begin
-      seen.push_back(watched_return[watched[index]]);
+      due.push_back(watched_due.exists(watched[index]) ? watched_due[watched[index]] : 0);
+      seen.push_back(int'(watched_return[watched[index]]));
+    end
+    due.sort();
+    if (due[0] != due[due.size() - 1]) begin
+      fail($sformatf("%s slices to port %0d: the bench's lookups are due in cycles %s, not in one cycle",
+                     counts[group.size()], port, join_numbers(due)));
     end
     seen.sort();
     if (seen[0] == 0) begin
-      fail($sformatf("three slices to port %0d: a return was not seen", port));
-    end else if (seen[2] != seen[1] + 1) begin
-      fail($sformatf("three slices to port %0d: third return %0d cycles after the second, expected 1 (slices %0d %0d %0d, returns at %0d %0d %0d)",
-                     port, seen[2] - seen[1], group[0], group[1], group[2], seen[0], seen[1], seen[2]));
+      fail($sformatf("%s slices to port %0d: a return was not seen", counts[group.size()], port));
+      return;
+    end
+    for (int index = 1; index < seen.size(); index++) begin
+      if (seen[index] != seen[index - 1] + 1) begin
+        fail($sformatf("%s slices to port %0d: %s return %0d cycles after the %s, expected 1 (slices %s, returns at %s)",
+                       counts[group.size()], port, places[index], seen[index] - seen[index - 1], places[index - 1],
+                       join_numbers(group), join_numbers(seen)));
+      end
     end
   endtask
 
