@@ -16,6 +16,8 @@ help:
 	@echo "make slice-place      synthesize, floorplan and place mtc_slice"
 	@echo "make top-place        synthesize, floorplan and place mtc_top"
 	@echo "make flat-timing      flat timing of the top with its slices, four sessions"
+	@echo "make handoff          hand-off views of both levels in build/handoff"
+	@echo "make slice-budgets    the slice's port and clock budgets in doc/slice_budgets.rst"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          rebuild every level and run the whole sign-off"
 
@@ -28,6 +30,7 @@ help:
 -include tools/scan_sim.mk
 -include tools/flat.mk
 -include scripts/gate.mk
+-include flow/handoff.mk
 
 # what CI runs, on a clean checkout
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -67,7 +70,7 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	$(MAKE) slice-check slice-check-bad top-check top-check-bad slice-scripts slice-scripts-bad top-scripts-bad \
-	  flat-table-bad gate-bad
+	  flat-table-bad gate-bad handoff-bad
 	$(MAKE) slice-gate
 	$(MAKE) top-gate
 	$(MAKE) scan-shift-slice scan-shift-top scan-shift-bad
