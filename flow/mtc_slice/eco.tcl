@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 flow_read_libs {SS FF}
 flow_load routed
+read_spef [flow_path routed.spef]
 set ::clock_tree_built 1
 flow_read_sdc
 set_propagated_clock [all_clocks]
@@ -9,7 +10,6 @@ set_dont_use [flow_env FLOW_DONT_USE]
 flow_hook loaded
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set block [ord::get_db_block]
-extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFORM] rcx_patterns.rules]
 
 # late clock for input registers short of their share
 # The tree builder places an input register up to about 15 ps before the
@@ -17,14 +17,41 @@ extract_parasitics -for_timing -ext_model_file [file join [flow_env FLOW_PLATFOR
 # input register with less than eco_setup_margin of setup slack gets a buffer
 # of its own on its clock pin, as the reset-gated ones got at the tree, if
 # the paths it launches can spare the buffer's delay and its hold can spare
-# the 22 ps that the buffer costs at the fast corner and 5 ps more, which
-# flat timing may read worse than the block alone. The setup margin covers
-# the 2 ps or so by which this extraction and sign-off's differ.
-set eco_setup_margin [flow_env SLICE_ECO_SETUP_MARGIN 3]
-set eco_hold_budget [flow_env SLICE_ECO_HOLD_BUDGET 27]
+# the 20 ps that the buffer costs at the slow corner (13 ps at the fast one,
+# by its Liberty at a leaf clock's slew and one flop's load) and 5 ps more,
+# which flat timing may read worse than the block alone. The setup margin covers the port paths that this
+# session, with both corners loaded, reads up to about 14 ps better than
+# sign-off's sessions of one corner each.
+set eco_setup_margin [flow_env SLICE_ECO_SETUP_MARGIN 10]
+set eco_hold_budget [flow_env SLICE_ECO_HOLD_BUDGET 25]
 set eco_launch_budget [flow_env SLICE_ECO_LAUNCH_BUDGET 25]
 set eco_lag_step 18.0
 set eco_max_lags 3
+
+# hold buffers on inputs short of setup
+# Hold repair at the tree, on estimated wires, put buffers on some inputs
+# whose routed hold no longer needs them, and they now cost the setup that
+# those inputs miss. Such a buffer goes when the input's hold slack covers the
+# buffer's fast-corner delay and eco_hold_keep besides.
+set eco_hold_keep [flow_env SLICE_ECO_HOLD_KEEP 12]
+set eco_hold_buffer_delay 12
+set surplus {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [string match scan_* [$bterm getName]]} continue
+  foreach inst [flow_port_chain $bterm] {
+    if {![flow_is_register $inst]} continue
+    set name [$inst getName]
+    if {[get_property [get_pins $name/D] slack_max] >= $eco_setup_margin} continue
+    set hold [get_property [get_pins $name/D] slack_min]
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match hold* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    if {$hold < $eco_hold_buffer_delay + $eco_hold_keep} continue
+    dict set surplus $inst [$buffer getName]
+  }
+}
+puts "hold buffers to take off inputs short of setup: [dict size $surplus]"
 
 # SLVT twins for the input registers short of setup
 # The twin has the same footprint and a shorter setup time, so no wire
@@ -51,11 +78,33 @@ foreach bterm [$block getBTerms] {
 }
 puts "input registers swapped to their SLVT twin: $faster"
 
+# The lag may not take a register past the earliest clock sink by more than
+# eco_max_skew at the slow corner, which keeps the slice within its 60 ps of
+# skew.
+set eco_max_skew [flow_env SLICE_ECO_MAX_SKEW 56]
+set sink_min 1e9
+foreach inst [$block getInsts] {
+  if {[flow_is_register $inst]} {
+    set pin [get_pins [$inst getName]/CLK]
+  } elseif {[[$inst getMaster] isBlock]} {
+    set pin [get_pins -quiet [$inst getName]/clk]
+  } else {
+    continue
+  }
+  if {![llength $pin]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival < $sink_min} {
+    set sink_min $arrival
+  }
+}
+set lag_limit [expr {$sink_min + $eco_max_skew}]
+puts [format "earliest clock sink %.1f ps, lagged registers at most %.1f ps" $sink_min $lag_limit]
+
 set lag_registers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [string match scan_* [$bterm getName]]} continue
   foreach inst [flow_port_chain $bterm] {
-    if {![flow_is_register $inst] || [dict exists $lag_registers $inst]} continue
+    if {![flow_is_register $inst] || [dict exists $lag_registers $inst] || [dict exists $surplus $inst]} continue
     set name [$inst getName]
     set setup [get_property [get_pins $name/D] slack_max]
     if {$setup >= $eco_setup_margin} continue
@@ -63,11 +112,14 @@ foreach bterm [$block getBTerms] {
     set launch [get_property [get_pins $name/QN] slack_max]
     # one buffer gives about eco_lag_step of setup, and costs each budget once
     set count [expr {min($eco_max_lags, int(ceil(($eco_setup_margin - $setup) / $eco_lag_step)))}]
-    while {$count > 0 && ($hold < $count * $eco_hold_budget || $launch < $count * $eco_launch_budget)} {
+    set latency [get_property [get_pins $name/CLK] arrival_max_rise]
+    while {$count > 0 && ($hold < $count * $eco_hold_budget || $launch < $count * $eco_launch_budget
+           || $latency + $count * $eco_lag_step > $lag_limit)} {
       incr count -1
     }
     if {$count == 0} {
-      puts [format "cannot lag %s: setup %.1f, hold %.1f, launch %.1f ps" $name $setup $hold $launch]
+      puts [format "cannot lag %s: setup %.1f, hold %.1f, launch %.1f, clock %.1f ps" \
+        $name $setup $hold $launch $latency]
     } else {
       puts [format "lag %s by %d: setup %.1f, hold %.1f, launch %.1f ps" $name $count $setup $hold $launch]
       dict set lag_registers $inst $count
@@ -78,12 +130,15 @@ foreach bterm [$block getBTerms] {
 # hold at the scan inputs
 # A chain link between neighbouring flops has almost no wire, so one whose
 # capture flop is clocked a little late misses hold at the fast corner once
-# routed. Each scan input short of eco_si_hold_margin gets a delay cell of its
-# own, if its shift path can spare it. The margin covers the few ps by which
-# flat timing in the top reads hold inside the slice worse than the slice
-# alone.
-set eco_si_hold_margin [flow_env SLICE_ECO_SI_HOLD_MARGIN 8]
+# routed. Each scan input short of eco_si_hold_margin gets delay cells of its
+# own, one for each 15 ps short (a delay cell's fast-corner delay), if its
+# shift path can spare them. A register clocked later above is short by its
+# lag buffers' 20 ps each more. The margin covers the few ps by which flat
+# timing in the top reads hold inside the slice worse than the slice alone.
+set eco_si_hold_margin [flow_env SLICE_ECO_SI_HOLD_MARGIN 12]
 set eco_si_delay_cell [flow_env SLICE_ECO_SI_DELAY_CELL HB1xp67_ASAP7_75t_R]
+set eco_si_delay_step 15.0
+set eco_lag_hold_cost 20.0
 set eco_si_setup_budget 100
 set si_pins {}
 foreach inst [$block getInsts] {
@@ -91,13 +146,18 @@ foreach inst [$block getInsts] {
   set pin [get_pins -quiet [$inst getName]/SI]
   if {![llength $pin]} continue
   set hold [get_property $pin slack_min]
-  if {$hold eq "INF" || $hold >= $eco_si_hold_margin} continue
+  if {$hold eq "INF"} continue
+  if {[dict exists $lag_registers $inst]} {
+    set hold [expr {$hold - [dict get $lag_registers $inst] * $eco_lag_hold_cost}]
+  }
+  if {$hold >= $eco_si_hold_margin} continue
   set setup [get_property $pin slack_max]
   if {$setup ne "INF" && $setup < $eco_si_setup_budget} {
     puts [format "cannot delay %s/SI: hold %.1f, setup %.1f ps" [$inst getName] $hold $setup]
     continue
   }
-  lappend si_pins $pin
+  set count [expr {min(2, int(ceil(($eco_si_hold_margin - $hold) / $eco_si_delay_step)))}]
+  lappend si_pins [list $pin $count]
 }
 puts "scan inputs short of $eco_si_hold_margin ps of hold: [llength $si_pins]"
 
@@ -113,6 +173,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+if {[dict size $surplus]} {
+  remove_buffers {*}[dict values $surplus]
+}
 dict for {inst count} $lag_registers {
   unset_dont_touch [get_cells [$inst getName]]
   for {set index 0} {$index < $count} {incr index} {
@@ -122,12 +185,15 @@ dict for {inst count} $lag_registers {
   set_dont_touch [get_cells [$inst getName]]
 }
 puts "input registers clocked later through $input_clock_lag_cell: [dict size $lag_registers]"
-foreach pin $si_pins {
+foreach entry $si_pins {
+  lassign $entry pin count
   set cell [get_cells -of_objects $pin]
   set kept [[$block findInst [get_full_name $cell]] isDoNotTouch]
   unset_dont_touch $cell
-  insert_buffer -buffer_cell $eco_si_delay_cell -load_pins $pin \
-    -buffer_name eco_si_hold -net_name eco_si_hold
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $eco_si_delay_cell -load_pins $pin \
+      -buffer_name eco_si_hold -net_name eco_si_hold
+  }
   if {$kept} {
     set_dont_touch $cell
   }

@@ -91,7 +91,11 @@ $(SLICE_OUT)/cts.odb: $(SLICE_OUT)/keys/cts.key $(SLICE_OUT)/placed.odb
 $(SLICE_OUT)/routed.odb: $(SLICE_OUT)/keys/route.key $(SLICE_OUT)/cts.odb
 	@echo "slice: $@"; $(SLICE_ENV) $(PNR_CMD) -log $(SLICE_OUT)/route.log $(SLICE_DIR)/route.tcl
 
-$(SLICE_OUT)/eco.odb: $(SLICE_OUT)/keys/eco.key $(SLICE_OUT)/routed.odb
+$(SLICE_OUT)/routed.spef: $(SLICE_OUT)/routed.odb flow/common/spef.tcl
+	@echo "slice: $@"; $(SLICE_ENV) SPEF_DEF=$(SLICE_OUT)/routed.def SPEF_OUT=$@ \
+	  $(GATE_CMD) -log $(SLICE_OUT)/spef.log flow/common/spef.tcl > /dev/null
+
+$(SLICE_OUT)/eco.odb: $(SLICE_OUT)/keys/eco.key $(SLICE_OUT)/routed.odb $(SLICE_OUT)/routed.spef
 	@echo "slice: $@"; $(SLICE_ENV) $(PNR_CMD) -log $(SLICE_OUT)/eco.log $(SLICE_DIR)/eco.tcl
 
 $(SLICE_OUT)/final.def: $(SLICE_OUT)/$(SLICE_FINAL_STAGE).odb
