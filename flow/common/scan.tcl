@@ -112,8 +112,10 @@ proc scan_output_net {block iterm} {
 
 # Orders flops in bands along y, one band a chain, and in each band out along
 # the lower half and back along the upper half, so chains start and end near
-# the edge at x = 0.
-proc scan_order {flops chains} {
+# the edge at x = 0. With group_of, a band then takes one group after another,
+# each in that order and the groups in the order of their first flop, so
+# that a link joins flops of one clock root but at the few group changes.
+proc scan_order {flops chains {group_of ""}} {
   set by_y [lsort -real -index 1 [lmap inst $flops {
     lassign [$inst getLocation] x y
     list $inst $y $x
@@ -127,7 +129,20 @@ proc scan_order {flops chains} {
     set half [expr {[llength $band] / 2}]
     set lower [lsort -real -index 2 [lrange $band 0 [expr {$half - 1}]]]
     set upper [lsort -real -decreasing -index 2 [lrange $band $half end]]
-    lappend bands [lmap item [concat $lower $upper] { lindex $item 0 }]
+    set ordered [lmap item [concat $lower $upper] { lindex $item 0 }]
+    if {$group_of ne ""} {
+      set first {}
+      set keyed {}
+      foreach inst $ordered {
+        set group [$group_of $inst]
+        if {![dict exists $first $group]} {
+          dict set first $group [dict size $first]
+        }
+        lappend keyed [list $inst [dict get $first $group]]
+      }
+      set ordered [lmap item [lsort -integer -index 1 $keyed] { lindex $item 0 }]
+    }
+    lappend bands $ordered
   }
   return $bands
 }
@@ -137,7 +152,7 @@ proc scan_order {flops chains} {
 # never ends on a flop whose name matches avoid_last (a synchronizer's first
 # stage), nor on one of the instances in keep_off_ends, which are moved to
 # their pins later, and holds at most max_flops.
-proc scan_stitch {clock_port chain_ids in_format out_format max_flops avoid_last buffer {keep_off_ends {}}} {
+proc scan_stitch {clock_port chain_ids in_format out_format max_flops avoid_last buffer {keep_off_ends {}} {group_of ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set flops {}
@@ -158,7 +173,7 @@ proc scan_stitch {clock_port chain_ids in_format out_format max_flops avoid_last
     lassign [$pin getFirstPinLocation] found x y
     list $id $y
   }]]
-  set bands [scan_order $flops $chains]
+  set bands [scan_order $flops $chains $group_of]
   set buffer_master [$db findMaster $buffer]
   set lengths {}
   set off_ends [dict create]

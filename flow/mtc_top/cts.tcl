@@ -10,8 +10,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 set_wire_rc -clock -layers {M5 M6}
 
 # scripted trunk, kept as built
-source [file join [file dirname [info script]] trunk.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] trunk.tcl]
 global_connect
 detailed_placement
 foreach inst $trunk_cells {
@@ -56,86 +56,6 @@ trunk_report cts_trees $trunk_cells
 # apart, each as deep as its size. Each of these roots therefore gets delay
 # buffers until the mean arrival of its registers comes within half a buffer
 # of the slice pins' arrival plus that path.
-proc root_registers {net} {
-  set registers {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[flow_is_register $inst]} {
-          lappend registers $inst
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          set output [$inst findITerm Y]
-          if {[$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $registers
-}
-
-proc mean_arrival {insts} {
-  set arrivals [lmap inst $insts { get_property [get_pins [$inst getName]/CLK] arrival_max_rise }]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-# Pads each root {name driver net registers} towards the target, one buffer
-# at first and then as many as fit under the gap at the measured step, which
-# is taken as at least 20 ps so that a low first reading cannot overshoot.
-proc pad_roots {roots target} {
-  set block [ord::get_db_block]
-  set step 20.0
-  set counts [dict create]
-  for {set round 0} {$round < 8} {incr round} {
-    set padded {}
-    foreach root $roots {
-      lassign $root name driver net registers
-      set gap [expr {$target - [mean_arrival $registers]}]
-      set count [expr {$round == 0 ? 1 : int(floor($gap / $step))}]
-      if {$gap < $step / 2 || $count < 1} continue
-      set before [mean_arrival $registers]
-      set inst [$block findInst $driver]
-      set location [pin_centre [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]]
-      unset_dont_touch [get_cells $driver]
-      # A clock gate is padded at its clock input, so that it stays level with
-      # the registers that launch its enable. Padded at its output, it would
-      # take the whole pad out of the enable's cycle.
-      set gated [string match ICG* [[$inst getMaster] getName]]
-      for {set i 0} {$i < $count} {incr i} {
-        dict incr counts $name
-        set index [dict get $counts $name]
-        if {$gated} {
-          insert_buffer -buffer_cell $::pad_cell -load_pins [get_pins $driver/CLK] \
-            -buffer_name clk_pad_${name}_$index -net_name clk_pad_${name}_${index}_net
-        } else {
-          insert_buffer -buffer_cell $::pad_cell -net [get_nets $net] -location $location \
-            -buffer_name clk_pad_${name}_$index -net_name clk_pad_${name}_${index}_net
-        }
-      }
-      if {[lsearch -exact $::trunk_cells $inst] >= 0} {
-        set_dont_touch [get_cells $driver]
-      }
-      lappend padded [list $registers $before $count]
-    }
-    if {![llength $padded]} break
-    estimate_parasitics -placement
-    set gains {}
-    foreach entry $padded {
-      lassign $entry registers before count
-      lappend gains [expr {([mean_arrival $registers] - $before) / $count}]
-    }
-    set step [expr {max(20.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
-    puts [format "padding round %d: %d roots, %.1f ps a buffer" $round [llength $padded] $step]
-  }
-  return $counts
-}
-
 set slice_lib [lindex [flow_env FLOW_LIBS_SS] end]
 set pin_arrivals {}
 set pin_slews {}
@@ -152,22 +72,10 @@ puts [format "slice pins: arrival %.1f to %.1f ps, slew %.1f ps; tree path insid
   [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $pin_slew $slice_path $target]
 
 set pad_cell [flow_env TOP_PAD_CELL BUFx4f_ASAP7_75t_R]
-set roots {}
-dict for {name net} $direct_nets {
-  set registers [root_registers $net]
-  if {[llength $registers]} {
-    lappend roots [list $name clk_tap_${name}_direct [$net getName] $registers]
-  }
+proc pad_estimate {} {
+  estimate_parasitics -placement
 }
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL" || [scan_clock_root [[$inst findITerm CLK] getNet]] ne "clk_core"} continue
-  set registers [root_registers $net]
-  if {[llength $registers]} {
-    lappend roots [list gate[llength $roots] [$inst getName] [$net getName] $registers]
-  }
-}
+set roots [pad_root_list $direct_nets]
 set pads [pad_roots $roots $target]
 puts "delay buffers: [tcl::mathop::+ 0 {*}[dict values $pads]] at [dict size $pads] of [llength $roots] roots"
 set_dont_touch [get_cells -quiet clk_pad_*]

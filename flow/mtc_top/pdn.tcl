@@ -27,8 +27,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # along M6. The pairs are mirrored about the slice's centre line, so an MY
 # slice sees the same net at the same slice coordinate as an R0 one.
 # The slice's drop analysis keeps a node every 0.64 um along each M6 strap
-# and loses a feed point whose crossing holds none, so on the 158 um slice
-# every strap and its mirror image lie within 0.04 um of such a node.
+# and loses a feed point whose crossing holds none. The 128 um slice is 200
+# such steps wide, so a strap and its mirror image stand at the same
+# distance from their nearest nodes.
 set pair_centres {7.96 24.60 41.88 61.72}
 define_pdn_grid -name slice -macro -cells mtc_slice -orient {R0 MY} -voltage_domains CORE
 foreach centre $pair_centres {

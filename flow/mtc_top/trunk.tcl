@@ -82,12 +82,6 @@ proc trunk_chain {name from to input} {
   return $net
 }
 
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell [flow_env TOP_TRUNK_CELL BUFx16f_ASAP7_75t_SL]
