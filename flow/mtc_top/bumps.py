@@ -2,8 +2,10 @@
 """Print the top's [power] table of supply bumps for signoff/mtc_top.toml.
 
 Each rail has a bump every 40 um along every M9 strap of its net (VDD straps
-at x = 6 + 40k, VSS at 26 + 40k), VSS a row between VDD's rows. A bump is fed
-at three points 6 um apart along its strap, under a 16 um pad.
+at x = 6 + 40k, VSS at 26 + 40k), VSS a row between VDD's rows. The VSS rows
+start 10 um above the bottom edge and the VDD rows 30 um, so both rails have a
+row within 30 um of the bottom edge, where the foot's cells sit. A bump is
+fed at three points 6 um apart along its strap, under a 16 um pad.
 """
 
 import argparse
@@ -27,14 +29,14 @@ def table(net, feeds):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--width", type=float, default=548.0, help="die width, um")
-    parser.add_argument("--height", type=float, default=795.0, help="die height, um")
+    parser.add_argument("--width", type=float, default=488.0, help="die width, um")
+    parser.add_argument("--height", type=float, default=959.84, help="die height, um")
     args = parser.parse_args()
 
     vdd_columns = [6.0 + PITCH * index for index in range(int((args.width - 6.0) // PITCH) + 1)]
     vss_columns = [26.0 + PITCH * index for index in range(int((args.width - 26.0) // PITCH) + 1)]
     vdd_rows = [30.0 + PITCH * index for index in range(int((args.height - 40.0) // PITCH) + 1)]
-    vss_rows = [50.0 + PITCH * index for index in range(int((args.height - 60.0) // PITCH) + 1)]
+    vss_rows = [10.0 + PITCH * index for index in range(int((args.height - 20.0) // PITCH) + 1)]
     print('[power]\nmode = "func"')
     print(table("VDD", points(vdd_columns, vdd_rows)))
     print(table("VSS", points(vss_columns, vss_rows)))
