@@ -18,6 +18,7 @@ help:
 	@echo "make flat-timing      flat timing of the top with its slices, four sessions"
 	@echo "make handoff          hand-off views of both levels in build/handoff"
 	@echo "make slice-budgets    the slice's port and clock budgets in doc/slice_budgets.rst"
+	@echo "make doc-pins         pin map of the placed top for the integration notes"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          rebuild every level and run the whole sign-off"
 
@@ -31,6 +32,7 @@ help:
 -include tools/flat.mk
 -include scripts/gate.mk
 -include flow/handoff.mk
+-include scripts/doc.mk
 
 # what CI runs, on a clean checkout
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -70,7 +72,7 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	$(MAKE) slice-check slice-check-bad top-check top-check-bad slice-scripts slice-scripts-bad top-scripts-bad \
-	  flat-table-bad gate-bad handoff-bad
+	  flat-table-bad gate-bad handoff-bad doc-pins-bad
 	$(MAKE) slice-gate
 	$(MAKE) top-gate
 	$(MAKE) scan-shift-slice scan-shift-top scan-shift-bad
