@@ -106,7 +106,7 @@ Open, each with its figure in `signoff/pending`:
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, models, design review |
+| `doc/` | specification, interface, models, design review, integration notes |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | self-checking top-level testbench, SRAM and clock-gate models |
 | `model/` | Murphi models, Python reference and performance models |
