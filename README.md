@@ -139,8 +139,8 @@ four-slice throughput script, builds both levels to GDS on eight threads (the
 top's detailed route ends after eight rounds and its ECO stage swaps SLVT
 cells with setup to spare for LVT), proves both routed netlists
 equal to the RTL, runs the early sign-off of both placed layouts, the
-floorplan, scan-shift and target scripts and the flat timing table's clock
-limits with their bad inputs, and the flow
+floorplan, scan-shift and target scripts, the flat timing table's clock
+limits and the pin map of the integration notes with their bad inputs, and the flow
 gate of both routed levels, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal placement or macro, an unconnected
 supply, an unrouted net, and a router marker or negative slack that
