@@ -9,9 +9,8 @@ the chip integrator needs to place, clock, power, reset and test the block.
 Port behaviour is given in the interface specification (Herse-MTC interface)
 and the block's structure in the specification (Herse-MTC specification).
 
-The pin, slice and strap tables are generated from the top's placed DEF of
-commit 1709549, whose floorplan, pin and grid scripts a940936 keeps (see
-Generating the tables). No timing, clock, drop or sign-off run of this
+The pin, slice and strap tables are generated from the top's placed DEF
+built from commit a940936 (see Generating the tables). No timing, clock, drop or sign-off run of this
 488 x 959.84 um layout is recorded yet. Where such a figure is given, it is
 of the earlier 548 x 795 um layout, the routed top of commit 5f0a875 with the
 slice of commit 58e8b5e, and is marked as the old layout.
@@ -89,8 +88,8 @@ Core clock
 Port and tree
 ~~~~~~~~~~~~~
 
-``clk_core`` enters on M6 at the left edge, at the height given in the left
-edge's table, level with the mid station. The port keeps its own net, which
+``clk_core`` enters on M6 at the left edge, at y 472.896 to 472.928 um (the
+left edge's table), level with the mid station. The port keeps its own net, which
 runs about 141 um across the 6 um side channel and along the channel between
 pairs 1 and 2, where there are no rows, to the tree's first buffer. That
 buffer stands 2 um inside the spine's left edge (x about 141 um) at the
@@ -295,6 +294,10 @@ last column counts M8 pieces shorter than half the die's width.
    :start-after: .. pin_map: straps
    :end-before: .. pin_map: end
 
+The DEF's ``VDD`` and ``VSS`` pins are the ends of rails and straps at the
+left edge, on M1, M2, M6 and M8. They are not feed points, and the drop
+analysis does not feed the block there.
+
 Feed points
 ~~~~~~~~~~~
 
@@ -369,33 +372,38 @@ another, so that few links cross from one root to another.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 16 50
+   :widths: 20 8 12 30 30
 
    * - bits
      - chains
      - clock
+     - flops a chain, a940936
      - flops a chain, old layout
    * - ``[63:0]``, eight a slice
      - 64
      - ``clk_core``
      - 7 of 1,807 and 1 of 1,808 in each slice
+     - the same
    * - ``[71:64]``
      - 8
      - ``clk_core``
+     - 6 of 1,965 and 2 of 1,966
      - 6 of 1,961 and 2 of 1,962
    * - ``[72]``
      - 1
      - ``clk_csr``
      - 50
+     - 50
 
-The lengths are those of the run record Scan shift simulation (slice
-58e8b5e, top d966ef2), which shifted a pattern through all 73 chains and
-passed. The slice's stitcher gives the same lengths at a940936. The chains
-of a940936 have not been simulated.
+The lengths of a940936 are the stitcher's, from the placement stages of both
+levels, and come to 131,428 scan flops. Those of the old layout are from the
+run record Scan shift simulation (slice 58e8b5e, top d966ef2), which shifted
+a pattern through all 73 chains and passed. The chains of a940936 have not
+been simulated.
 
 To shift, ``scan_en`` and ``scan_mode`` are held high and both clocks run at
-100 MHz. A load takes as many cycles as the longest chain holds flops
-(1,962 on the old layout, 19.62 us). ``scan_en`` is also
+100 MHz. A load takes as many cycles as the longest chain holds flops,
+1,966 cycles or 19.66 us. ``scan_en`` is also
 the test enable of every clock gate, and ``scan_mode`` takes both resets
 straight from their ports. In functional use both are held low. The
 constraints hold both constant in each mode, so no path from either is
