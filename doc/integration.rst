@@ -9,8 +9,9 @@ the chip integrator needs to place, clock, power, reset and test the block.
 Port behaviour is given in the interface specification (Herse-MTC interface)
 and the block's structure in the specification (Herse-MTC specification).
 
-The pin, slice and strap tables are generated from the top's placed DEF
-built from commit a940936 (see Generating the tables). No timing, clock, drop or sign-off run of this
+The pin, slice and strap tables are generated from the top's final DEF
+built from commit a940936, whose placed DEF gives the same tables (see
+Generating the tables). No timing, clock, drop or sign-off run of this
 488 x 959.84 um layout is recorded yet. Where such a figure is given, it is
 of the earlier 548 x 795 um layout, the routed top of commit 5f0a875 with the
 slice of commit 58e8b5e, and is marked as the old layout.
