@@ -18,7 +18,7 @@ help:
 	@echo "make flat-timing      flat timing of the top with its slices, four sessions"
 	@echo "make handoff          hand-off views of both levels in build/handoff"
 	@echo "make slice-budgets    the slice's port and clock budgets in doc/slice_budgets.rst"
-	@echo "make doc-pins         pin map of the placed top for the integration notes"
+	@echo "make doc-pins         pin map of the top's layout in build/ for the integration notes"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          rebuild every level and run the whole sign-off"
 
