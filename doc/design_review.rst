@@ -5,8 +5,11 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. The findings below were fixed in
 the plan, and each is covered by a bench run, a script or a layout run. A second
 reading of the plan added S1 to S3. S4 and S6 record changes made after the
-first placement, and S5 a weakness that the bench found. A bench run is named
-by its plusarg (``test=NAME``).
+first placement, and S5 a weakness that the bench found. T1 to T9 come from a
+review of the routed top of the 548 x 795 um outline (commit 9378364), and U1
+to U8 from a reading of the tall outline's floorplan and clock plan against
+the requirements and the specification alone, before it was laid out. A bench
+run is named by its plusarg (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -163,5 +166,129 @@ by its plusarg (``test=NAME``).
      - The spine is 210 um (97 tracks of overflow placed, 147 after the clock
        tree), so the outline is 548 x 795 um, 1.45 times as tall as wide
        against the specification's about twice. A narrower, taller slice would
-       restore the ratio; not done.
+       restore the ratio; done in T2.
      - congestion maps at 130, 170 and 210 um in the top's run record
+   * - T1
+     - serious
+     - Ports 0 and 3 had their pins in the die's outer quarters, 150 to 200 um
+       from the spine, so their return wires and part of the BVH bus turned
+       inside the 40 um head strip. The corner held 200 tracks of global-route
+       overflow, 14,344 router markers, 1,043 LVS shorts and the worst head
+       paths.
+     - Top and bottom pins in windows over the spine, 15 um beyond it on
+       either side, ports 0, 1, BVH, 2, 3 from left to right; the head's
+       registers in a region under the windows.
+     - global-route overflow and congestion map of the top in
+       ``runs/tall-outline.rst``
+   * - T2
+     - serious
+     - The outline was 1.45 times as tall as wide against about twice.
+     - Slices of 128 x 220 um at the same area, so the block is 488 x 959.84 um,
+       1.97 times as tall as wide, with plain channels of at most 10 um.
+     - the floorplan check's ratio and channel rules (``make top-check``,
+       ``make top-check-bad``)
+   * - T3
+     - serious
+     - Clock insertion was 657.7 ps against 650 ps, and a taller outline
+       lengthens a trunk from the bottom edge.
+     - An insertion budget in the specification, and ``clk_core`` on the left
+       edge level with the mid station, so the trunk reaches the spine's
+       midpoint in two stages.
+     - the top's clock reports at every stage; flat timing's clock limits
+   * - T4
+     - moderate
+     - Nothing repaired slew or load after global routing, which left 624
+       pins over the slew limit.
+     - Slew and load repair in the global-route stage, ahead of timing repair.
+     - ``electrical`` of the top's sign-off
+   * - T5
+     - serious, open
+     - The top's static drop was 5.54% on VDD and 7.08% on VSS against 2%.
+     - Not yet fixed: the grid below M7 at the spine's edges and ends.
+     - ``ir`` of the top's sign-off
+   * - T6
+     - moderate, open
+     - Sign-off read hold -23.4 ps on scan inputs of the mid station, the flow
+       -13.8 ps on the same paths. The flow's own extraction spreads a clock
+       net's coupling capacitance where sign-off's lumps it, which makes each
+       trunk stage 1 to 2 ps slower in sign-off. Chains stitched by location
+       pass between registers of the upper and lower mid taps.
+     - The slice delays its scan inputs short of hold after routing. For the
+       top, not yet fixed.
+     - ``slack`` of both levels' sign-off
+   * - T7
+     - minor
+     - The return arbiter granted a second return to one port three cycles
+       after the first.
+     - A pulse that loses its port waits one cycle in a register and is
+       granted from there.
+     - ``test=latency`` (every pair of slices on one port); ``make bench-bad``
+   * - T8
+     - minor
+     - 914 markers of M4.W.3 near (139, 107) um: the tag SRAMs' straps took a
+       wide M4 to M5 via whose pad has the height of the macro's supply pin.
+     - The tag straps take the data SRAMs' two-cut via.
+     - ``drc`` of both levels' sign-off
+   * - T9
+     - minor
+     - The size estimates (35,000 cells a slice and at the top) compare with
+       38,921 and 48,057 synthesized cells.
+     - The specification's size table gives the placed counts and their
+       causes; eight slices are kept for the throughput goal.
+     - cell counts in the runs table
+   * - U1
+     - serious
+     - The port wire from the left edge to the trunk's first buffer is 141 um,
+       driven by the BUFx2 that the constraints gave every input. Its delay
+       (104.6 ps at the first clock-tree estimate) ate the side entry's saving.
+     - ``clk_core`` is driven as from the parent's clock tree
+       (``BUFx16f_ASAP7_75t_SL``), its wire has twice the width and spacing,
+       and it has its own budget line (25 ps; 18.8 ps at the estimate).
+     - the top's trunk report; the integration notes
+   * - U2
+     - moderate, open
+     - A slice boundary path from pair 1 to the head is about 680 um, and 100
+       ps in the slice, about 440 ps in the spine and 20 ps of uncertainty
+       leave about 50 ps for skew and derate against the 90 ps skew target.
+     - None in the plan. The spine's taps are padded to the slice pins'
+       arrival plus the slice's tree, so boundary registers stand near the
+       slices' mean.
+     - boundary slack per instance from flat extracted timing
+   * - U3
+     - moderate
+     - The one-cycle segments are 468 and 475 um, over the 400 um that was
+       shown to fit without repeaters.
+     - The specification gives 475 um, with repeaters on every spine net over
+       400 um, which repair inserts.
+     - the top's timing at SS in its run record
+   * - U4
+     - moderate
+     - The top edge's windows need about 63% of M7's tracks free.
+     - The top's M7 straps stand 10 um apart, 0.544 um wide, about 5% of the
+       layer.
+     - pin placement of the top with the grid in place
+   * - U5
+     - minor
+     - Pairs 230 um apart put each pair's slice pins at a different offset
+       from the top's M4 and M6 tracks.
+     - Pairs stand on an 8.64 um grid (the least common multiple of the row
+       height and the M4 and M6 pitches), 224.64 um apart, so the channels
+       are 4.64 um.
+     - the floorplan check's channel rules; the top's router markers
+   * - U6
+     - minor
+     - Bottom pins under a slice column leave the 765 fill wires about 550
+       usable horizontal tracks in the foot strip.
+     - The bottom pins stand in windows under the spine, as the top's do.
+     - the floorplan check's pin rules; the top's congestion map
+   * - U7
+     - minor, open
+     - The top's 2% IR share was not shown for the new outline.
+     - Run on the new outline; see T5.
+     - ``ir`` of the top's sign-off
+   * - U8
+     - minor
+     - The strip above the SRAM tiers and the trunk length from the bottom
+       centre were misstated.
+     - Corrected in the specification.
+     - none needed

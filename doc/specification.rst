@@ -286,9 +286,10 @@ may use M3, M5 and M7.
 Floorplan
 ---------
 
-The outline is 488 um wide and 975 um tall, 2.0 times as tall as wide, and
-takes 475,800 um2. Its height is four slices of 220 um, three 10 um channels
-between pairs, the 40 um head strip and the 25 um foot strip. Its width is two
+The outline is 488 um wide and 959.84 um tall, 1.97 times as tall as wide,
+and takes 468,402 um2. Its height is four slices of 220 um, three 4.64 um
+channels between pairs, the 40 um head strip and the 25.92 um foot strip. Its
+width is two
 slices of 128 um, a 5 um halo between each slice and the spine, a 6 um channel
 at each side edge and the 210 um spine. The right column is placed R0 and the
 left column MY, so every slice's pins face the spine. Pair 0 is at the top,
@@ -317,14 +318,20 @@ the reset control. The mid station sits in the spine between pairs 1 and 2.
      - 6 um
      - plain channel, no rows
    * - channel between pairs
-     - 10 um
+     - 4.64 um
      - plain channel, carries the clock port's wire between pairs 1 and 2
    * - head strip
      - 40 um
      - return, request and BVH output registers
    * - foot strip
-     - 25 um
+     - 25.92 um
      - fill, miss, register port, BVH station 1, reset control
+
+The slices stand on a grid of 8.64 um in y, the least common multiple of the
+row height (0.27 um) and the M4 and M6 track pitches (0.048 and 0.064 um), so
+that every slice's pins lie on the top's tracks whatever its pair. The pair
+pitch is therefore 224.64 um, the largest multiple of the grid within a slice
+and a 10 um channel, and the foot strip is three grid steps.
 
 The spine's width is set by vertical tracks. The plan counted about 4,700
 wires at the top pair: the four return lanes (2,952), the fill broadcast (765),
@@ -354,7 +361,7 @@ beside the compare logic, 17.5 um in from the inner edge. The slice's 1,789
 pins are on M4 and M6 along its inner edge at a pitch of 0.122 um. The fill and
 return data buses alternate bit by bit over the whole edge, and the request
 lanes and control pins sit around its middle, nearest the mid station's lanes.
-Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+Slices route on M2 to M6 and the top on M2 to M7, with M1 left to the cells. M8 and M9 carry only power.
 
 The top edge carries 3,681 signal pins: each traversal port's request and
 return (792 pins), and the BVH output (513). They stand above the spine and
@@ -364,7 +371,7 @@ At two tracks apart on M5 and M7 a micron holds about 18 pins, so the windows
 take 204 of their 240 um. The head station's registers and clock gates are
 placed in a region under the windows, so a return lane rises straight up the
 spine to its port, and only 15 um of each side of the head strip is crossed
-sideways. The bottom edge carries 1,537 pins in the same 240 um under the
+sideways. The bottom edge carries 1,536 pins in the same 240 um under the
 spine: fill and miss ports on the left, then ``clk_csr`` and the resets, the
 register port, the scan ports and the BVH input on the right, each window in
 proportion to its pins and at least 4 um wide. Under a slice column the foot
@@ -409,7 +416,7 @@ include flat timing's 5% late derate.
    * - trunk to the spine's midpoint (two stages)
      - 65 ps
      -
-   * - H-tree and leaf buffers to each slice clock pin (six stages)
+   * - H-tree and leaf buffers to each slice clock pin (seven stages)
      - 170 ps
      -
    * - slice pin to its flops and SRAM pins
@@ -432,7 +439,9 @@ The 620 ps layout limit keeps 30 ps of the specification's 650 ps for the
 difference between the flow's extraction and sign-off's. The layout of the
 548 um outline, whose trunk climbed from the bottom centre through twelve
 stages to the slice pins, reached the slice pins at 381 to 420 ps and its
-latest spine flop at 657.7 ps. Eight stages from the side save about 100 ps.
+latest spine flop at 657.7 ps. Nine stages from the side save about 100 ps.
+The H-tree has seven stages rather than six because its first level spans
+the 224.64 um pair pitch.
 
 Power
 -----
@@ -441,8 +450,9 @@ The slice grid uses M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top adds M8 and M9 meshes fed from bump positions on M9, and sparse
 vertical M7 straps over the slices that join M8 to every M6 strap of every
 slice, whatever a pair's position. Each rail has a bump every 40 um along
-each of its M9 straps, which stand 40 um apart, with the VSS rows 20 um above
-the VDD rows. At 80 um along every other strap the top dropped 7.6% on VDD and
+each of its M9 straps, which stand 40 um apart. The VSS rows start 10 um
+above the bottom edge and the VDD rows 30 um, so both rails have a row within
+30 um of the foot's cells. At 80 um along every other strap the top dropped 7.6% on VDD and
 8.1% on VSS, most of it in the M8 and M9 spread between bumps. The M7 straps stand at fixed positions in
 slice coordinates, mirrored with the slice, so each slice is fed at the same
 points of its M6 straps in every placement. The static IR drop limit of 3% per
@@ -467,29 +477,57 @@ they are controllable in test. The shift mode is timed at 100 MHz.
 Size
 ----
 
+The first estimate was 35,000 cells at each level, about 315,000 for the
+block. Synthesis gives 38,931 cells in the slice, 14,457 of them registers,
+and 48,639 at the top, 15,772 of them registers, about 360,000 for the block.
+The 70,000 limit of each level applies to the synthesized count. Layout adds
+cells that synthesis does not count, so the routed block holds about 600,000.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 13 13 10 12 10 10 10
 
    * - level
-     - own cells (estimate)
-     - limit
+     - synthesized
+     - routed
+     - taps
+     - repeaters and repair
+     - hold and delay cells
+     - clock tree
+     - port buffers
    * - ``mtc_slice``
-     - 35,000
-     - 70,000
+     - 38,931
+     - 55,351
+     - 2,938
+     - 6,716
+     - 4,746
+     - 1,279
+     - 977
    * - ``mtc_top``
-     - 35,000 synthesized, about 55,000 placed
-     - 70,000
+     - 48,639
+     - 154,269
+     - 22,467
+     - 77,975
+     - 2,337
+     - 1,432
+     - 1,487
    * - block, eight slices
-     - 315,000
+     - 360,087
+     - 597,077
      -
-   * - block, four slices
-     - 175,000
+     -
+     -
+     -
      -
 
-The spine's cells are mostly lane AND-OR gates, lane registers and repeaters.
-``NUM_SLICES`` is 8 by default and may be 4. It is set after the first
-synthesis to the value whose placed-cell estimate comes nearest 315,000.
+The routed counts are of the layouts that the runs table names for the
+release. The top's repeaters drive the spine's lanes, whose one-cycle
+segments are up to 475 um long, and its taps stand in every row of the
+spine, head and foot. In the slice, most hold and delay cells sit on scan
+inputs, where a chain link between neighbouring flops has almost no wire.
+``NUM_SLICES`` is 8. Four slices would come nearer the first estimate, but
+the sustained throughput of at least 3,000 lookups per 1,000 cycles needs
+eight (four give 2,606).
 
 Verification
 ------------

@@ -6,7 +6,7 @@ set ::mtc_scan_free 1
 
 # outline and floorplan
 # The die follows from the slice abstract unless TOP_WIDTH and TOP_HEIGHT are
-# given: 488 x 975 um for slices of 128 x 220 um. The spine is 210 um wide,
+# given: 488 x 959.84 um for slices of 128 x 220 um. The spine is 210 um wide,
 # because at 130 and 170 um the global routes overflowed at its mouth under
 # the head strip by 52,000 and 28,000 tracks.
 set die_width [flow_env TOP_WIDTH]
