@@ -18,12 +18,13 @@ set block [ord::get_db_block]
 # of its own on its clock pin, as the reset-gated ones got at the tree, if
 # the paths it launches can spare the buffer's delay and its hold can spare
 # the 20 ps that the buffer costs at the slow corner (13 ps at the fast one,
-# by its Liberty at a leaf clock's slew and one flop's load) and 5 ps more,
-# which flat timing may read worse than the block alone. The setup margin covers the port paths that this
-# session, with both corners loaded, reads up to about 14 ps better than
-# sign-off's sessions of one corner each.
-set eco_setup_margin [flow_env SLICE_ECO_SETUP_MARGIN 10]
-set eco_hold_budget [flow_env SLICE_ECO_HOLD_BUDGET 25]
+# by its Liberty at a leaf clock's slew and one flop's load) and 1 ps more.
+# An input's hold is against the spine's 50 ps budget, which flat timing
+# replaces by the spine's own launch, so no flat-timing margin is kept here.
+# This session reads the routed slice with sign-off's extraction and within
+# about 1.5 ps of sign-off's slack, which the setup margin covers.
+set eco_setup_margin [flow_env SLICE_ECO_SETUP_MARGIN 2]
+set eco_hold_budget [flow_env SLICE_ECO_HOLD_BUDGET 21]
 set eco_launch_budget [flow_env SLICE_ECO_LAUNCH_BUDGET 25]
 set eco_lag_step 18.0
 set eco_max_lags 3
@@ -56,27 +57,39 @@ puts "hold buffers to take off inputs short of setup: [dict size $surplus]"
 # SLVT twins for the input registers short of setup
 # The twin has the same footprint and a shorter setup time, so no wire
 # moves. A register behind the reset gate can be missed by the swap at
-# placement.
+# placement, and the gate itself gets its twin too.
 set db [ord::get_db]
 set faster 0
+proc swap_to_slvt {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(R|L)$} $master -> base]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster ${base}_SL]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $twin
+  $inst setDoNotTouch $kept
+  return 1
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [string match scan_* [$bterm getName]]} continue
+  set previous ""
   foreach inst [flow_port_chain $bterm] {
-    if {![flow_is_register $inst]} continue
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_(R|L)$} $master -> base]} continue
-    if {[get_property [get_pins [$inst getName]/D] slack_max] >= $eco_setup_margin} continue
-    set twin [$db findMaster ${base}_SL]
-    if {$twin ne "NULL"} {
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $inst swapMaster $twin
-      $inst setDoNotTouch $kept
-      incr faster
+    if {[flow_is_register $inst]
+        && [get_property [get_pins [$inst getName]/D] slack_max] < $eco_setup_margin} {
+      incr faster [swap_to_slvt $inst]
+      if {$previous ne "" && ![regexp {^(BUF|INV|HB)} [[$previous getMaster] getName]]} {
+        incr faster [swap_to_slvt $previous]
+      }
     }
+    set previous $inst
   }
 }
-puts "input registers swapped to their SLVT twin: $faster"
+puts "input registers and gates swapped to their SLVT twin: $faster"
 
 # The lag may not take a register past the earliest clock sink by more than
 # eco_max_skew at the slow corner, which keeps the slice within its 60 ps of
@@ -166,16 +179,35 @@ puts "scan inputs short of $eco_si_hold_margin ps of hold: [llength $si_pins]"
 # then redoes only the nets whose pins changed.
 remove_fillers
 set unchanged {}
+set leaving [dict values $surplus]
 foreach inst [$block getInsts] {
+  if {[$inst getName] in $leaving} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
   }
 }
 global_route -start_incremental
-if {[dict size $surplus]} {
-  remove_buffers {*}[dict values $surplus]
+
+# The resizer keeps a hold buffer that sits behind a port's input buffer, so
+# each surplus one is taken out by hand: its loads join its input net.
+dict for {inst name} $surplus {
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $buffer} continue
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $kept
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
+puts "hold buffers taken off inputs: [dict size $surplus]"
 dict for {inst count} $lag_registers {
   unset_dont_touch [get_cells [$inst getName]]
   for {set index 0} {$index < $count} {incr index} {
