@@ -605,8 +605,8 @@ module mtc_tb;
         end else begin
           inflight_key[item.key] = 1;
         end
-        if (slot_check && item.expect_hit == EXPECT_HIT) begin
-          plan_slot(port, item.tag, item.key);
+        if (slot_check) begin
+          plan_slot(port, item.tag, item.key, item.expect_hit == EXPECT_HIT);
         end
         seen_lookups++;
         request_taken[port] = cycle;
@@ -699,10 +699,11 @@ module mtc_tb;
     check_slots(port_busy, slice_busy);
   endfunction
 
-  // A hit enters its slice's input queue three edges after its transfer, behind the lookups of
-  // lower ports in the same cycle, and the slice issues one lookup a cycle. The bench sees an
-  // uncontended return one edge after the head registers it.
-  function automatic void plan_slot(input int port, input logic [RAY_W-1:0] tag, input logic [KEY_W-1:0] key);
+  // A lookup enters its slice's input queue three edges after its transfer, behind the lookups of
+  // lower ports in the same cycle, and the slice issues one lookup a cycle, hit or miss. The bench
+  // sees an uncontended return of a hit one edge after the head registers it.
+  function automatic void plan_slot(input int port, input logic [RAY_W-1:0] tag, input logic [KEY_W-1:0] key,
+                                    input bit hit);
     int slice;
     int unsigned arrival;
     int unsigned issue;
@@ -710,6 +711,9 @@ module mtc_tb;
     arrival = cycle + SLICE_ENTRY;
     issue = slice_issue[slice] >= arrival ? slice_issue[slice] + 1 : arrival;
     slice_issue[slice] = issue;
+    if (!hit) begin
+      return;
+    end
     slot_due[{2'(port), tag}] = cycle + HIT_LATENCY + 1 + (issue - arrival);
     slot_slice[{2'(port), tag}] = slice;
     if (watched_return.exists({2'(port), tag})) begin
