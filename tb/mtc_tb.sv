@@ -623,6 +623,7 @@ module mtc_tb;
   function automatic void sample_returns();
     bit port_busy [PORTS];
     bit slice_busy [8];
+    int slice_port [8];
     foreach (slice_busy[slice]) begin
       slice_busy[slice] = 0;
     end
@@ -630,6 +631,7 @@ module mtc_tb;
       logic [RAY_W-1:0] tag;
       logic hit;
       lookup_t entry;
+      int slice;
       port_busy[port] = rsp_valid[port] !== 1'b0;
       if (rsp_valid[port] !== 1'b1) begin
         continue;
@@ -647,7 +649,15 @@ module mtc_tb;
       end
       entry = outstanding[{2'(port), tag}];
       outstanding.delete({2'(port), tag});
-      slice_busy[slice_of(entry.key)] = 1;
+
+      // the arbiter grants each slice at most one port for a head slot
+      slice = slice_of(entry.key);
+      if (slice_busy[slice]) begin
+        fail($sformatf("slice %0d returns on ports %0d and %0d in one cycle", slice, slice_port[slice], port));
+      end
+      slice_busy[slice] = 1;
+      slice_port[slice] = port;
+
       if (slot_due.exists({2'(port), tag})) begin
         if (cycle < slot_due[{2'(port), tag}]) begin
           fail($sformatf("return of slice %0d on port %0d came %0d cycles before the slot that the bench gave it",
