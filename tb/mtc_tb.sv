@@ -1314,6 +1314,7 @@ module mtc_tb;
   // neighbouring slices at every step of the arbiter's rotation
   localparam int RETURN_GROUPS [4][3] = '{'{0, 5, 2}, '{6, 3, 1}, '{0, 1, 2}, '{4, 5, 7}};
   localparam int ROTATION_STEPS = 8;
+  localparam int GROUP_TRIALS = 128;
 
   task automatic test_latency();
     logic [KEY_W-1:0] keys [PORTS][8];
@@ -1375,6 +1376,35 @@ module mtc_tb;
         resident.push_back(keys[0][group[index]]);
       end
       returns_together(trial / ($size(RETURN_GROUPS) * ROTATION_STEPS), group, trial % ROTATION_STEPS, resident);
+    end
+
+    // five or more slices to one port in one cycle, every slice at every port and rotation step
+    // first, then smaller groups, every other one of neighbouring slices, with later returns
+    for (trial = 0; trial < GROUP_TRIALS; trial++) begin
+      int group [$];
+      int later [$];
+      for (int slice = 0; slice < slices; slice++) begin
+        group.insert(random_below(group.size() + 1), slice);
+      end
+      if (trial >= PORTS * ROTATION_STEPS) begin
+        int size;
+        int start;
+        size = slices > 5 ? 5 + random_below(slices - 4) : slices;
+        if (trial % 2 == 1) begin
+          start = random_below(slices);
+          group.delete();
+          for (int step = 0; step < size; step++) begin
+            group.push_back((start + step) % slices);
+          end
+        end
+        repeat (slices - size) begin
+          void'(group.pop_back());
+        end
+        for (int step = 1; step < group.size(); step++) begin
+          later.push_back(random_below(2) ? 8 * random_below(PORTS) + random_below(slices) : -1);
+        end
+      end
+      group_to_one_port((trial / ROTATION_STEPS) % PORTS, trial % ROTATION_STEPS, group, later, keys[0]);
     end
     slots_off();
 
@@ -1447,6 +1477,224 @@ module mtc_tb;
                        counts[group.size()], port, places[index], seen[index] - seen[index - 1], places[index - 1],
                        join_numbers(group), join_numbers(seen)));
       end
+    end
+  endtask
+
+  // A group of slices queues a return for one port in the same cycle. The port takes one lookup a
+  // cycle, so the lookup sent first must find one lookup queued ahead of it in its slice for each
+  // lookup after it. Those are misses, four rays to a key, whose fills the decoder holds until the
+  // port's returns have left, so that no other return asks for a slice meanwhile.
+  localparam int PLAN_CYCLES = 32;
+  localparam int RAYS_PER_KEY = 4;
+
+  int miss_plan [PLAN_CYCLES][PORTS];
+
+  // The plan is built backwards from the cycle before the last lookup, a row a cycle, and holds
+  // the place in the send order of the slice that each port's miss goes to. need[] counts the
+  // misses that must still wait in a slice's queue at the start of a cycle. One cycle earlier it
+  // is one more, for the lookup issued in that cycle, less the misses sent then. It stays below
+  // the group's size, which keeps every queue within its credits.
+  function automatic int plan_queued_misses(input int size);
+    int need [8];
+    int give [8];
+    bit served [8];
+    int capacity;
+    int rows;
+
+    foreach (miss_plan[row, slot]) begin
+      miss_plan[row][slot] = -1;
+    end
+    foreach (need[place]) begin
+      need[place] = 0;
+    end
+    rows = 0;
+    for (int send_cycle = size - 2; rows < PLAN_CYCLES; send_cycle--) begin
+      bit open;
+      int slot;
+      if (send_cycle >= -1) begin
+        need[send_cycle + 1] = size - 2 - send_cycle;
+      end
+      open = 0;
+      foreach (need[place]) begin
+        open |= need[place] > 0;
+      end
+      if (!open && send_cycle < 0) begin
+        return rows;
+      end
+
+      // the port itself is free until its first lookup
+      capacity = send_cycle < 0 ? PORTS : PORTS - 1;
+
+      // queues at the bound first, then the shortest, so that they are done
+      foreach (give[place]) begin
+        give[place] = need[place] >= size - 1 ? need[place] + 2 - size : 0;
+        capacity -= give[place];
+        served[place] = 0;
+      end
+      if (capacity < 0) begin
+        return -1;
+      end
+      for (int pass = 0; pass < size; pass++) begin
+        int pick;
+        int more;
+        pick = -1;
+        for (int place = size - 1; place >= 0; place--) begin
+          if (need[place] > 0 && !served[place] && (pick < 0 || need[place] < need[pick])) begin
+            pick = place;
+          end
+        end
+        if (pick < 0) begin
+          break;
+        end
+        served[pick] = 1;
+        more = need[pick] + 1 - give[pick] < capacity ? need[pick] + 1 - give[pick] : capacity;
+        give[pick] += more;
+        capacity -= more;
+      end
+
+      slot = 0;
+      foreach (give[place]) begin
+        repeat (give[place]) begin
+          miss_plan[rows][slot] = place;
+          slot++;
+        end
+        if (need[place] > 0) begin
+          need[place] += 1 - give[place];
+        end
+      end
+      rows++;
+    end
+    return -1;
+  endfunction
+
+  task automatic group_to_one_port(input int port, input int phase, input int group [$], input int later [$],
+                                   input logic [KEY_W-1:0] resident [8]);
+    int size;
+    int total;
+    bit crossing;
+    int slice_sent [$];
+    int rows;
+    int senders [$];
+    logic [KEY_W-1:0] miss_key [8];
+    int rays [8];
+    logic [RAY_W+1:0] watched [$];
+    int due [$];
+    int seen [$];
+    int missing;
+    int listed;
+    string order;
+    int unsigned limit;
+
+    size = group.size();
+    rows = plan_queued_misses(size);
+    if (rows < 0) begin
+      fail($sformatf("no plan that sends %0d lookups to port %0d for one cycle within %0d cycles", size, port, PLAN_CYCLES));
+      return;
+    end
+    for (int other = 0; other < PORTS; other++) begin
+      if (other != port) begin
+        senders.push_back(other);
+      end
+    end
+    senders.push_back(port);
+    foreach (rays[place]) begin
+      rays[place] = 0;
+    end
+    while (cycle % ROTATION_STEPS != phase) begin
+      core_wait(1);
+    end
+    watched_return.delete();
+    watched_due.delete();
+    decoder_hold = 1;
+
+    // misses in sets that the resident lines do not use, then one lookup a cycle on the port, then
+    // the later lookups, one a cycle as port * 8 + slice, or below 0 for a cycle without one
+    crossing = 0;
+    for (int send_cycle = size - 1 - rows; send_cycle < size + later.size(); send_cycle++) begin
+      int row;
+      row = size - 2 - send_cycle;
+      if (row >= 0 && row < rows) begin
+        for (int slot = 0; slot < PORTS; slot++) begin
+          int place;
+          place = miss_plan[row][slot];
+          if (place < 0) begin
+            continue;
+          end
+          if (rays[place] % RAYS_PER_KEY == 0) begin
+            miss_key[place] = fresh_key(group[place], (set_of(resident[group[place]]) + 1 + random_below(SETS - 1)) % SETS);
+          end
+          rays[place]++;
+          send(senders[slot], miss_key[place], EXPECT_MISS, 1'b0);
+        end
+      end
+      if (send_cycle >= 0 && send_cycle < size) begin
+        watched.push_back({2'(port), push_request(port, resident[group[send_cycle]], EXPECT_HIT, 1'b0)});
+        watched_return[watched[watched.size() - 1]] = 0;
+        slice_sent.push_back(group[send_cycle]);
+      end else if (send_cycle >= size && later[send_cycle - size] >= 0) begin
+        int later_port;
+        int later_slice;
+        later_port = later[send_cycle - size] / 8;
+        later_slice = later[send_cycle - size] % 8;
+        if (later_port == port) begin
+          watched.push_back({2'(port), push_request(port, resident[later_slice], EXPECT_HIT, 1'b0)});
+          watched_return[watched[watched.size() - 1]] = 0;
+          slice_sent.push_back(later_slice);
+        end else begin
+          send(later_port, resident[later_slice], EXPECT_HIT, 1'b0);
+          crossing = 1;
+        end
+      end
+      core_wait(1);
+    end
+
+    // the fills wait until the port's returns are out
+    total = watched.size();
+    limit = cycle + SLICE_ENTRY + HIT_LATENCY + 3 * total;
+    missing = total;
+    while (missing > 0 && cycle < limit) begin
+      core_wait(1);
+      missing = 0;
+      foreach (watched[place]) begin
+        missing += watched_return[watched[place]] == 0;
+      end
+    end
+    decoder_hold = 0;
+    wait_quiet($sformatf("%0d slices to one port", size));
+
+    foreach (watched[place]) begin
+      if (place < size) begin
+        due.push_back(watched_due.exists(watched[place]) ? watched_due[watched[place]] : 0);
+      end
+      seen.push_back(int'(watched_return[watched[place]]));
+    end
+    order = "";
+    for (int step = 0; step < total; step++) begin
+      int pick;
+      pick = -1;
+      for (int place = 0; place < total; place++) begin
+        if (seen[place] > (step > 0 ? seen[listed] : 0) && (pick < 0 || seen[place] < seen[pick])) begin
+          pick = place;
+        end
+      end
+      if (pick < 0) begin
+        break;
+      end
+      listed = pick;
+      order = {order, step > 0 ? " " : "", $sformatf("%0d", slice_sent[pick])};
+    end
+    due.sort();
+    if (due[0] != due[size - 1]) begin
+      fail($sformatf("%0d slices to port %0d: the bench's lookups are due in cycles %s, not in one cycle",
+                     size, port, join_numbers(due)));
+      return;
+    end
+
+    // one return a cycle from the cycle in which the first was due, unless other ports take slices
+    seen.sort();
+    if (!crossing && (seen[0] != due[0] || seen[total - 1] != due[0] + total - 1)) begin
+      fail($sformatf("%0d slices to port %0d: returns in cycles %s, expected %0d to %0d (slices in return order: %s)",
+                     size, port, join_numbers(seen), due[0], due[0] + total - 1, order));
     end
   endtask
 
