@@ -115,7 +115,11 @@ $(TOP_OUT)/global_route.odb: $(TOP_OUT)/keys/global_route.key $(TOP_OUT)/cts.odb
 $(TOP_OUT)/routed.odb: $(TOP_OUT)/keys/route.key $(TOP_OUT)/global_route.odb
 	@echo "top: $@"; $(TOP_ENV) $(PNR_CMD) -log $(TOP_OUT)/route.log $(TOP_DIR)/route.tcl
 
-$(TOP_OUT)/eco.odb: $(TOP_OUT)/keys/eco.key $(TOP_OUT)/routed.odb
+$(TOP_OUT)/routed.spef: $(TOP_OUT)/routed.odb flow/common/spef.tcl
+	@echo "top: $@"; $(TOP_ENV) SPEF_DEF=$(TOP_OUT)/routed.def SPEF_OUT=$@ \
+	  $(GATE_CMD) -log $(TOP_OUT)/spef.log flow/common/spef.tcl > /dev/null
+
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/keys/eco.key $(TOP_OUT)/routed.odb $(TOP_OUT)/routed.spef
 	@echo "top: $@"; $(TOP_ENV) $(PNR_CMD) -log $(TOP_OUT)/eco.log $(TOP_DIR)/eco.tcl
 
 $(TOP_OUT)/routed.v: $(TOP_OUT)/routed.odb ;
