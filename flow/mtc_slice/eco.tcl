@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 # replaces by the spine's own launch, so no flat-timing margin is kept here.
 # This session reads the routed slice with sign-off's extraction and within
 # about 1.5 ps of sign-off's slack, which the setup margin covers.
-set eco_setup_margin [flow_env SLICE_ECO_SETUP_MARGIN 2]
+set eco_setup_margin [flow_env SLICE_ECO_SETUP_MARGIN 4]
 set eco_hold_budget [flow_env SLICE_ECO_HOLD_BUDGET 21]
 set eco_launch_budget [flow_env SLICE_ECO_LAUNCH_BUDGET 25]
 set eco_lag_step 18.0
@@ -75,12 +75,24 @@ proc swap_to_slvt {inst} {
   $inst setDoNotTouch $kept
   return 1
 }
+# The x1 scan flop needs about 0.4 ps less setup and 2 ps less hold than
+# the x2, so a short register takes it where its launch can spare both the
+# weaker drive and a lag buffer.
+set eco_small_register SDFHx1_ASAP7_75t_SL
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [string match scan_* [$bterm getName]]} continue
   set previous ""
   foreach inst [flow_port_chain $bterm] {
     if {[flow_is_register $inst]
         && [get_property [get_pins [$inst getName]/D] slack_max] < $eco_setup_margin} {
+      if {[regexp {^SDFHx[2-4]_} [[$inst getMaster] getName]]
+          && [get_property [get_pins [$inst getName]/QN] slack_max] >= 2 * $eco_launch_budget} {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster $eco_small_register]
+        $inst setDoNotTouch $kept
+        incr faster
+      }
       incr faster [swap_to_slvt $inst]
       if {$previous ne "" && ![regexp {^(BUF|INV|HB)} [[$previous getMaster] getName]]} {
         incr faster [swap_to_slvt $previous]
