@@ -120,8 +120,11 @@ puts "SLVT cells swapped to LVT: [llength $swapped]"
 # wires, and on the routed wires the head's ungated root came out about
 # 60 ps late and the foot's about 30 ps early. A root whose registers are
 # later than eco_root_late takes out pad buffers, about 25 ps each, and one
-# earlier than eco_root_early gets one.
-set eco_root_late [flow_env TOP_ECO_ROOT_LATE 30]
+# earlier than eco_root_early gets one. The late limit stands above the
+# early one, because a head root taken earlier costs the mid-to-head lanes
+# the same time (at 30 ps, one head root's pad cost 52 return lanes up to
+# 43 ps of setup at sign-off).
+set eco_root_late [flow_env TOP_ECO_ROOT_LATE 40]
 set eco_root_early [flow_env TOP_ECO_ROOT_EARLY 28]
 set eco_pad_step 25.0
 set direct_nets {}
