@@ -479,7 +479,7 @@ Size
 
 The first estimate was 35,000 cells at each level, about 315,000 for the
 block. Synthesis gives 38,931 cells in the slice, 14,457 of them registers,
-and 48,639 at the top, 15,772 of them registers, about 360,000 for the block.
+and 48,642 at the top, 15,772 of them registers, about 360,000 for the block.
 The 70,000 limit of each level applies to the synthesized count. Layout adds
 cells that synthesis does not count, so the routed block holds about 600,000.
 
@@ -497,23 +497,23 @@ cells that synthesis does not count, so the routed block holds about 600,000.
      - port buffers
    * - ``mtc_slice``
      - 38,931
-     - 55,351
+     - 55,140
      - 2,938
      - 6,716
-     - 4,746
-     - 1,279
+     - 4,617
+     - 1,197
      - 977
    * - ``mtc_top``
-     - 48,639
-     - 154,269
+     - 48,642
+     - 153,692
      - 22,467
-     - 77,975
-     - 2,337
-     - 1,432
-     - 1,487
+     - 77,211
+     - 1,819
+     - 1,442
+     - 1,501
    * - block, eight slices
-     - 360,087
-     - 597,077
+     - 360,090
+     - 594,812
      -
      -
      -

@@ -230,6 +230,111 @@ The latest sink is a spine flop at 640.4 ps, within the 650 ps insertion
 limit. Hold in the shift mode equals that of the functional mode at both
 corners, and setup there has 6.6 ns or more of slack across every slice edge.
 
+Release layout run
+------------------
+
+``make flat-timing`` on the final layouts of commit 45055dc (slice of
+9ddbae6, top after its ECO stage), four sessions of one mode and corner on
+two threads each, 19 to 20 s and 2.9 GB a session. Each session passed the
+script's limit of 99.9% of loaded drivers with parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - unconstrained
+   * - func SS
+     - -64.8
+     - -1,338.3
+     - -3.6
+     - 31
+   * - func FF
+     - +88.2
+     - 0.0
+     - +4.0
+     - 31
+   * - shift SS
+     - +75.0
+     - 0.0
+     - -3.6
+     - 31
+   * - shift FF
+     - +333.9
+     - 0.0
+     - +4.0
+     - 31
+
+Insertion and slack by instance in the functional mode, in ps. The shift
+mode has the same insertion and hold; its setup has over 6.5 ns of slack on
+every slice edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - SS insertion min / mean / max
+     - SS setup in / out / within
+     - FF insertion min / mean / max
+     - FF hold in / out / within
+   * - ``gen_slice[0]``
+     - 529.4 / 545.3 / 572.3
+     - +64.4 / +38.4 / -6.7
+     - 374.3 / 391.5 / 415.0
+     - +51.3 / +43.9 / +5.9
+   * - ``gen_slice[1]``
+     - 529.0 / 544.9 / 572.0
+     - +58.3 / +0.2 / -6.7
+     - 374.0 / 391.1 / 414.7
+     - +78.7 / +35.8 / +5.9
+   * - ``gen_slice[2]``
+     - 522.3 / 538.2 / 565.3
+     - +54.6 / +33.1 / -6.7
+     - 366.5 / 383.7 / 407.2
+     - +18.3 / +59.0 / +5.9
+   * - ``gen_slice[3]``
+     - 522.6 / 538.5 / 565.5
+     - +59.8 / +21.5 / -6.7
+     - 366.7 / 383.8 / 407.4
+     - +32.6 / +35.3 / +5.9
+   * - ``gen_slice[4]``
+     - 497.0 / 512.9 / 539.9
+     - +81.8 / +48.9 / -6.7
+     - 345.7 / 362.8 / 386.4
+     - +55.5 / +36.0 / +5.9
+   * - ``gen_slice[5]``
+     - 495.0 / 510.9 / 538.0
+     - +52.2 / +107.8 / -6.7
+     - 344.0 / 361.1 / 384.7
+     - +41.4 / +33.1 / +5.9
+   * - ``gen_slice[6]``
+     - 495.0 / 510.8 / 537.9
+     - +39.0 / +69.4 / -6.7
+     - 345.4 / 362.6 / 386.1
+     - +22.1 / +62.6 / +5.9
+   * - ``gen_slice[7]``
+     - 493.0 / 508.9 / 535.9
+     - +12.4 / +73.5 / -6.7
+     - 343.8 / 361.0 / 384.5
+     - +34.0 / +41.3 / +5.9
+   * - spine
+     - 506.9 / 536.6 / 568.7
+     - +0.2 / +12.4 / -64.8
+     - 332.2 / 367.8 / 399.0
+     - +33.1 / +18.3 / +4.0
+
+Each slice has 14,467 sinks and the spine 15,722. The latest sink is a flop
+of ``gen_slice[0]`` at 572.3 ps, within the 650 ps limit and the 620 ps
+layout budget. Skew is 79.3 ps across the block (limit 120 ps) and 43.0 ps
+within a slice (limit 60 ps). At SS the spine's own paths miss by up to
+64.8 ps, as in the top's sign-off, and inside the slices setup reads
+-6.7 ps where the slice alone passes; hold inside the spine reads -3.6 ps at
+SS. Across the slice edges setup and hold are met at both corners, the
+least being +0.2 ps of setup out of ``gen_slice[1]`` and +18.3 ps of hold
+into ``gen_slice[2]``.
+
 Findings
 --------
 

@@ -139,3 +139,28 @@ with four rays and a fifth, took it to 96.7% (29 of 30, run
 ``f4_slice_mutants``); each new check was seen to fail on its mutant in a copy
 of the mutant netlist. The last survivor, the waiting flag of replay slot 5,
 is caught by the parity run's case above.
+
+Return arbiter after the waiting stage
+--------------------------------------
+
+The waiting stage of the return arbiter (23f43d2) brought a mutant that the
+bench let through: ``'value == COUNT_W'(1) && hold`` stuck at 0 in
+``level_rotated`` of ``rtl/mtc_return_arbiter.sv``, which delays a return
+that waits behind four or more others. The latency run now queues returns
+from five to eight slices for one port in one cycle, behind planned misses,
+at every port and rotation step, and requires them in consecutive cycles
+(da35fdb). The mutant was applied by hand to a copy of the arbiter outside
+the repository, and the bench failed on it with six errors such as "8 slices
+to port 0: returns in cycles 11299 ... 11305 11307, expected 11299 to
+11306"; the bench before that commit passed on it.
+
+The top's mutant check on da35fdb (845 s) caught 31 of 32 drawn mutants, one
+set aside by rule (an SRAM enable) and one proved equivalent, and 19 of 20 in
+control. The survivor, ``u_mid.head_lane_valid[10]`` stuck at 1 in the
+lane-used term of the mid station's copy 1, port 2, only keeps that lane's
+clock gate open: the lane registers then load in cycles where neither
+slice 2 nor slice 3 has a lookup on port 2, and in those cycles their valid
+bit is 0, so ``mtc_slice_input`` neither queues nor bypasses the lane. No
+slice state and no output changes. The check could not prove this itself.
+Moved by hand to the 32 places of the same term, the mutant was caught at
+19; it is never caught at positions 0 and 1, so another draw can miss it.

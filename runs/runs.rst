@@ -252,6 +252,72 @@ used. A dash means the run did not reach that figure.
      - 14,344
      - 435,660
      - -
+   * - tall-outline, first slice
+     - c017ad3
+     - slice
+     - routed, sign-off
+     - -11.1
+     - -0.22
+     - met
+     - 0
+     - 0
+     - 28,160
+     - 54,684
+   * - tall-outline, slice ECO
+     - 53bac5b
+     - slice
+     - routed, sign-off
+     - -0.2
+     - -0.00
+     - +0.7
+     - 0
+     - 0
+     - 28,160
+     - 55,351
+   * - tall-outline, release slice
+     - 9ddbae6
+     - slice
+     - routed, whole sign-off
+     - +0.1
+     - 0.00
+     - -1.4
+     - 0
+     - 0
+     - 28,160
+     - 55,140
+   * - tall-outline, first top
+     - a940936
+     - top
+     - routed, sign-off
+     - -92.6
+     - -2.17
+     - -18.8
+     - 0
+     - 0
+     - 468,402
+     - 154,269
+   * - tall-outline, top ECO
+     - 4355334
+     - top
+     - routed, sign-off
+     - -59.9
+     - -2.87
+     - -14.1
+     - 0
+     - 0
+     - 468,402
+     - -
+   * - tall-outline, release top
+     - 45055dc
+     - top
+     - routed, whole sign-off
+     - -72.2
+     - -0.97
+     - -13.6
+     - 0
+     - 0
+     - 468,402
+     - 153,692
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
@@ -279,4 +345,6 @@ Records
 - ``scan-shift.rst``: the scan shift of every chain at both levels.
 - ``top-fixes.rst``: gate-level runs, the reset crossing, supply bumps, the
   SLVT swap and the rebuilt top with its whole sign-off run.
+- ``tall-outline.rst``: the 128 x 220 um slice and 488 x 959.84 um top, the
+  slice's input window, and the top's ECO stage.
 - ``signoff/``: excerpts of the whole sign-off runs of both levels.
