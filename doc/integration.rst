@@ -10,11 +10,11 @@ Port behaviour is given in the interface specification (Herse-MTC interface)
 and the block's structure in the specification (Herse-MTC specification).
 
 The pin, slice and strap tables are generated from the top's final DEF
-built from commit a940936, whose placed DEF gives the same tables (see
-Generating the tables). No timing, clock, drop or sign-off run of this
-488 x 959.84 um layout is recorded yet. Where such a figure is given, it is
-of the earlier 548 x 795 um layout, the routed top of commit 5f0a875 with the
-slice of commit 58e8b5e, and is marked as the old layout.
+built from commit 45055dc, the layout of release 1.0 (see Generating the
+tables). Its flat timing is in the run record Flat timing (release layout
+run) and its sign-off figures in the README's results. Where a figure below
+is of the earlier 548 x 795 um layout, the routed top of commit 5f0a875 with
+the slice of commit 58e8b5e, it is marked as the old layout.
 
 Outline and orientation
 -----------------------
@@ -153,8 +153,10 @@ The old layout, whose trunk climbed from the bottom centre through twelve
 stages, put its latest sink 657.7 ps from the port, over the limit, and
 reached a skew of 106.5 ps across the block and 47.2 ps within a slice (flat
 timing of 5f0a875, in the run record Top: gate-level runs, reset crossing,
-supply bumps, SLVT share and the rebuilt top). The insertion of this layout
-has not been measured in a recorded run.
+supply bumps, SLVT share and the rebuilt top). Flat timing of the release
+layout (45055dc) puts the latest sink 572.3 ps from the port at the slow
+corner, a flop of ``gen_slice[0]``, with 79.3 ps of skew across the block and
+43.0 ps within a slice.
 
 What the parent provides
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,7 +380,7 @@ another, so that few links cross from one root to another.
    * - bits
      - chains
      - clock
-     - flops a chain, a940936
+     - flops a chain, 45055dc
      - flops a chain, old layout
    * - ``[63:0]``, eight a slice
      - 64
@@ -396,11 +398,11 @@ another, so that few links cross from one root to another.
      - 50
      - 50
 
-The lengths of a940936 are the stitcher's, from the placement stages of both
+The lengths of 45055dc are the stitcher's, from the placement stages of both
 levels, and come to 131,428 scan flops. Those of the old layout are from the
 run record Scan shift simulation (slice 58e8b5e, top d966ef2), which shifted
-a pattern through all 73 chains and passed. The chains of a940936 have not
-been simulated.
+a pattern through all 73 chains and passed. The chains of 45055dc are
+shifted by ``make scan-shift-slice scan-shift-top``, which CI runs.
 
 To shift, ``scan_en`` and ``scan_mode`` are held high and both clocks run at
 100 MHz. A load takes as many cycles as the longest chain holds flops,
