@@ -323,14 +323,14 @@ the block where its own bumps meet them.
      - 299
    * - ``VSS``
      - x = 26 + 40 i um, i = 0 to 11
-     - y = 10 + 40 j um, j = 0 to 23
-     - 288
+     - y = 30 + 40 j um, j = 0 to 22
+     - 276
 
-Both rails have a row within 30 um of the bottom edge, where the foot's
-cells sit. ``flow/mtc_top/bumps.py`` prints these positions as the top's
+Both rails have a row 30 um above the bottom edge, near the foot's cells.
+The VSS straps on M9 begin 23.47 um up, so no VSS row can stand lower. ``flow/mtc_top/bumps.py`` prints these positions as the top's
 sign-off supply table, with each bump fed at three points 6 um apart along
 its strap under a 16 um pad, and the top's sign-off configuration holds that
-table for this outline. No drop has been analysed on it yet.
+table for this outline.
 
 Static drop
 ~~~~~~~~~~~

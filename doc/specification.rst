@@ -450,9 +450,9 @@ The slice grid uses M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top adds M8 and M9 meshes fed from bump positions on M9, and sparse
 vertical M7 straps over the slices that join M8 to every M6 strap of every
 slice, whatever a pair's position. Each rail has a bump every 40 um along
-each of its M9 straps, which stand 40 um apart. The VSS rows start 10 um
-above the bottom edge and the VDD rows 30 um, so both rails have a row within
-30 um of the foot's cells. At 80 um along every other strap the top dropped 7.6% on VDD and
+each of its M9 straps, which stand 40 um apart. Both rails' rows start 30 um
+above the bottom edge, near the foot's cells, since the VSS straps on M9 begin
+23.47 um up. At 80 um along every other strap the top dropped 7.6% on VDD and
 8.1% on VSS, most of it in the M8 and M9 spread between bumps. The M7 straps stand at fixed positions in
 slice coordinates, mirrored with the slice, so each slice is fed at the same
 points of its M6 straps in every placement. The static IR drop limit of 3% per

@@ -279,148 +279,142 @@ sources.VDD = [
   ["M9", 486.0, 904.0], ["M9", 486.0, 910.0], ["M9", 486.0, 916.0],
 ]
 sources.VSS = [
-  ["M9", 26.0, 4.0], ["M9", 26.0, 10.0], ["M9", 26.0, 16.0], ["M9", 26.0, 44.0], ["M9", 26.0, 50.0], ["M9", 26.0, 56.0],
-  ["M9", 26.0, 84.0], ["M9", 26.0, 90.0], ["M9", 26.0, 96.0], ["M9", 26.0, 124.0], ["M9", 26.0, 130.0], ["M9", 26.0, 136.0],
-  ["M9", 26.0, 164.0], ["M9", 26.0, 170.0], ["M9", 26.0, 176.0], ["M9", 26.0, 204.0], ["M9", 26.0, 210.0], ["M9", 26.0, 216.0],
-  ["M9", 26.0, 244.0], ["M9", 26.0, 250.0], ["M9", 26.0, 256.0], ["M9", 26.0, 284.0], ["M9", 26.0, 290.0], ["M9", 26.0, 296.0],
-  ["M9", 26.0, 324.0], ["M9", 26.0, 330.0], ["M9", 26.0, 336.0], ["M9", 26.0, 364.0], ["M9", 26.0, 370.0], ["M9", 26.0, 376.0],
-  ["M9", 26.0, 404.0], ["M9", 26.0, 410.0], ["M9", 26.0, 416.0], ["M9", 26.0, 444.0], ["M9", 26.0, 450.0], ["M9", 26.0, 456.0],
-  ["M9", 26.0, 484.0], ["M9", 26.0, 490.0], ["M9", 26.0, 496.0], ["M9", 26.0, 524.0], ["M9", 26.0, 530.0], ["M9", 26.0, 536.0],
-  ["M9", 26.0, 564.0], ["M9", 26.0, 570.0], ["M9", 26.0, 576.0], ["M9", 26.0, 604.0], ["M9", 26.0, 610.0], ["M9", 26.0, 616.0],
-  ["M9", 26.0, 644.0], ["M9", 26.0, 650.0], ["M9", 26.0, 656.0], ["M9", 26.0, 684.0], ["M9", 26.0, 690.0], ["M9", 26.0, 696.0],
-  ["M9", 26.0, 724.0], ["M9", 26.0, 730.0], ["M9", 26.0, 736.0], ["M9", 26.0, 764.0], ["M9", 26.0, 770.0], ["M9", 26.0, 776.0],
-  ["M9", 26.0, 804.0], ["M9", 26.0, 810.0], ["M9", 26.0, 816.0], ["M9", 26.0, 844.0], ["M9", 26.0, 850.0], ["M9", 26.0, 856.0],
-  ["M9", 26.0, 884.0], ["M9", 26.0, 890.0], ["M9", 26.0, 896.0], ["M9", 26.0, 924.0], ["M9", 26.0, 930.0], ["M9", 26.0, 936.0],
-  ["M9", 66.0, 4.0], ["M9", 66.0, 10.0], ["M9", 66.0, 16.0], ["M9", 66.0, 44.0], ["M9", 66.0, 50.0], ["M9", 66.0, 56.0],
-  ["M9", 66.0, 84.0], ["M9", 66.0, 90.0], ["M9", 66.0, 96.0], ["M9", 66.0, 124.0], ["M9", 66.0, 130.0], ["M9", 66.0, 136.0],
-  ["M9", 66.0, 164.0], ["M9", 66.0, 170.0], ["M9", 66.0, 176.0], ["M9", 66.0, 204.0], ["M9", 66.0, 210.0], ["M9", 66.0, 216.0],
-  ["M9", 66.0, 244.0], ["M9", 66.0, 250.0], ["M9", 66.0, 256.0], ["M9", 66.0, 284.0], ["M9", 66.0, 290.0], ["M9", 66.0, 296.0],
-  ["M9", 66.0, 324.0], ["M9", 66.0, 330.0], ["M9", 66.0, 336.0], ["M9", 66.0, 364.0], ["M9", 66.0, 370.0], ["M9", 66.0, 376.0],
-  ["M9", 66.0, 404.0], ["M9", 66.0, 410.0], ["M9", 66.0, 416.0], ["M9", 66.0, 444.0], ["M9", 66.0, 450.0], ["M9", 66.0, 456.0],
-  ["M9", 66.0, 484.0], ["M9", 66.0, 490.0], ["M9", 66.0, 496.0], ["M9", 66.0, 524.0], ["M9", 66.0, 530.0], ["M9", 66.0, 536.0],
-  ["M9", 66.0, 564.0], ["M9", 66.0, 570.0], ["M9", 66.0, 576.0], ["M9", 66.0, 604.0], ["M9", 66.0, 610.0], ["M9", 66.0, 616.0],
-  ["M9", 66.0, 644.0], ["M9", 66.0, 650.0], ["M9", 66.0, 656.0], ["M9", 66.0, 684.0], ["M9", 66.0, 690.0], ["M9", 66.0, 696.0],
-  ["M9", 66.0, 724.0], ["M9", 66.0, 730.0], ["M9", 66.0, 736.0], ["M9", 66.0, 764.0], ["M9", 66.0, 770.0], ["M9", 66.0, 776.0],
-  ["M9", 66.0, 804.0], ["M9", 66.0, 810.0], ["M9", 66.0, 816.0], ["M9", 66.0, 844.0], ["M9", 66.0, 850.0], ["M9", 66.0, 856.0],
-  ["M9", 66.0, 884.0], ["M9", 66.0, 890.0], ["M9", 66.0, 896.0], ["M9", 66.0, 924.0], ["M9", 66.0, 930.0], ["M9", 66.0, 936.0],
-  ["M9", 106.0, 4.0], ["M9", 106.0, 10.0], ["M9", 106.0, 16.0], ["M9", 106.0, 44.0], ["M9", 106.0, 50.0], ["M9", 106.0, 56.0],
-  ["M9", 106.0, 84.0], ["M9", 106.0, 90.0], ["M9", 106.0, 96.0], ["M9", 106.0, 124.0], ["M9", 106.0, 130.0], ["M9", 106.0, 136.0],
-  ["M9", 106.0, 164.0], ["M9", 106.0, 170.0], ["M9", 106.0, 176.0], ["M9", 106.0, 204.0], ["M9", 106.0, 210.0], ["M9", 106.0, 216.0],
-  ["M9", 106.0, 244.0], ["M9", 106.0, 250.0], ["M9", 106.0, 256.0], ["M9", 106.0, 284.0], ["M9", 106.0, 290.0], ["M9", 106.0, 296.0],
-  ["M9", 106.0, 324.0], ["M9", 106.0, 330.0], ["M9", 106.0, 336.0], ["M9", 106.0, 364.0], ["M9", 106.0, 370.0], ["M9", 106.0, 376.0],
-  ["M9", 106.0, 404.0], ["M9", 106.0, 410.0], ["M9", 106.0, 416.0], ["M9", 106.0, 444.0], ["M9", 106.0, 450.0], ["M9", 106.0, 456.0],
-  ["M9", 106.0, 484.0], ["M9", 106.0, 490.0], ["M9", 106.0, 496.0], ["M9", 106.0, 524.0], ["M9", 106.0, 530.0], ["M9", 106.0, 536.0],
-  ["M9", 106.0, 564.0], ["M9", 106.0, 570.0], ["M9", 106.0, 576.0], ["M9", 106.0, 604.0], ["M9", 106.0, 610.0], ["M9", 106.0, 616.0],
-  ["M9", 106.0, 644.0], ["M9", 106.0, 650.0], ["M9", 106.0, 656.0], ["M9", 106.0, 684.0], ["M9", 106.0, 690.0], ["M9", 106.0, 696.0],
-  ["M9", 106.0, 724.0], ["M9", 106.0, 730.0], ["M9", 106.0, 736.0], ["M9", 106.0, 764.0], ["M9", 106.0, 770.0], ["M9", 106.0, 776.0],
-  ["M9", 106.0, 804.0], ["M9", 106.0, 810.0], ["M9", 106.0, 816.0], ["M9", 106.0, 844.0], ["M9", 106.0, 850.0], ["M9", 106.0, 856.0],
-  ["M9", 106.0, 884.0], ["M9", 106.0, 890.0], ["M9", 106.0, 896.0], ["M9", 106.0, 924.0], ["M9", 106.0, 930.0], ["M9", 106.0, 936.0],
-  ["M9", 146.0, 4.0], ["M9", 146.0, 10.0], ["M9", 146.0, 16.0], ["M9", 146.0, 44.0], ["M9", 146.0, 50.0], ["M9", 146.0, 56.0],
-  ["M9", 146.0, 84.0], ["M9", 146.0, 90.0], ["M9", 146.0, 96.0], ["M9", 146.0, 124.0], ["M9", 146.0, 130.0], ["M9", 146.0, 136.0],
-  ["M9", 146.0, 164.0], ["M9", 146.0, 170.0], ["M9", 146.0, 176.0], ["M9", 146.0, 204.0], ["M9", 146.0, 210.0], ["M9", 146.0, 216.0],
-  ["M9", 146.0, 244.0], ["M9", 146.0, 250.0], ["M9", 146.0, 256.0], ["M9", 146.0, 284.0], ["M9", 146.0, 290.0], ["M9", 146.0, 296.0],
-  ["M9", 146.0, 324.0], ["M9", 146.0, 330.0], ["M9", 146.0, 336.0], ["M9", 146.0, 364.0], ["M9", 146.0, 370.0], ["M9", 146.0, 376.0],
-  ["M9", 146.0, 404.0], ["M9", 146.0, 410.0], ["M9", 146.0, 416.0], ["M9", 146.0, 444.0], ["M9", 146.0, 450.0], ["M9", 146.0, 456.0],
-  ["M9", 146.0, 484.0], ["M9", 146.0, 490.0], ["M9", 146.0, 496.0], ["M9", 146.0, 524.0], ["M9", 146.0, 530.0], ["M9", 146.0, 536.0],
-  ["M9", 146.0, 564.0], ["M9", 146.0, 570.0], ["M9", 146.0, 576.0], ["M9", 146.0, 604.0], ["M9", 146.0, 610.0], ["M9", 146.0, 616.0],
-  ["M9", 146.0, 644.0], ["M9", 146.0, 650.0], ["M9", 146.0, 656.0], ["M9", 146.0, 684.0], ["M9", 146.0, 690.0], ["M9", 146.0, 696.0],
-  ["M9", 146.0, 724.0], ["M9", 146.0, 730.0], ["M9", 146.0, 736.0], ["M9", 146.0, 764.0], ["M9", 146.0, 770.0], ["M9", 146.0, 776.0],
-  ["M9", 146.0, 804.0], ["M9", 146.0, 810.0], ["M9", 146.0, 816.0], ["M9", 146.0, 844.0], ["M9", 146.0, 850.0], ["M9", 146.0, 856.0],
-  ["M9", 146.0, 884.0], ["M9", 146.0, 890.0], ["M9", 146.0, 896.0], ["M9", 146.0, 924.0], ["M9", 146.0, 930.0], ["M9", 146.0, 936.0],
-  ["M9", 186.0, 4.0], ["M9", 186.0, 10.0], ["M9", 186.0, 16.0], ["M9", 186.0, 44.0], ["M9", 186.0, 50.0], ["M9", 186.0, 56.0],
-  ["M9", 186.0, 84.0], ["M9", 186.0, 90.0], ["M9", 186.0, 96.0], ["M9", 186.0, 124.0], ["M9", 186.0, 130.0], ["M9", 186.0, 136.0],
-  ["M9", 186.0, 164.0], ["M9", 186.0, 170.0], ["M9", 186.0, 176.0], ["M9", 186.0, 204.0], ["M9", 186.0, 210.0], ["M9", 186.0, 216.0],
-  ["M9", 186.0, 244.0], ["M9", 186.0, 250.0], ["M9", 186.0, 256.0], ["M9", 186.0, 284.0], ["M9", 186.0, 290.0], ["M9", 186.0, 296.0],
-  ["M9", 186.0, 324.0], ["M9", 186.0, 330.0], ["M9", 186.0, 336.0], ["M9", 186.0, 364.0], ["M9", 186.0, 370.0], ["M9", 186.0, 376.0],
-  ["M9", 186.0, 404.0], ["M9", 186.0, 410.0], ["M9", 186.0, 416.0], ["M9", 186.0, 444.0], ["M9", 186.0, 450.0], ["M9", 186.0, 456.0],
-  ["M9", 186.0, 484.0], ["M9", 186.0, 490.0], ["M9", 186.0, 496.0], ["M9", 186.0, 524.0], ["M9", 186.0, 530.0], ["M9", 186.0, 536.0],
-  ["M9", 186.0, 564.0], ["M9", 186.0, 570.0], ["M9", 186.0, 576.0], ["M9", 186.0, 604.0], ["M9", 186.0, 610.0], ["M9", 186.0, 616.0],
-  ["M9", 186.0, 644.0], ["M9", 186.0, 650.0], ["M9", 186.0, 656.0], ["M9", 186.0, 684.0], ["M9", 186.0, 690.0], ["M9", 186.0, 696.0],
-  ["M9", 186.0, 724.0], ["M9", 186.0, 730.0], ["M9", 186.0, 736.0], ["M9", 186.0, 764.0], ["M9", 186.0, 770.0], ["M9", 186.0, 776.0],
-  ["M9", 186.0, 804.0], ["M9", 186.0, 810.0], ["M9", 186.0, 816.0], ["M9", 186.0, 844.0], ["M9", 186.0, 850.0], ["M9", 186.0, 856.0],
-  ["M9", 186.0, 884.0], ["M9", 186.0, 890.0], ["M9", 186.0, 896.0], ["M9", 186.0, 924.0], ["M9", 186.0, 930.0], ["M9", 186.0, 936.0],
-  ["M9", 226.0, 4.0], ["M9", 226.0, 10.0], ["M9", 226.0, 16.0], ["M9", 226.0, 44.0], ["M9", 226.0, 50.0], ["M9", 226.0, 56.0],
-  ["M9", 226.0, 84.0], ["M9", 226.0, 90.0], ["M9", 226.0, 96.0], ["M9", 226.0, 124.0], ["M9", 226.0, 130.0], ["M9", 226.0, 136.0],
-  ["M9", 226.0, 164.0], ["M9", 226.0, 170.0], ["M9", 226.0, 176.0], ["M9", 226.0, 204.0], ["M9", 226.0, 210.0], ["M9", 226.0, 216.0],
-  ["M9", 226.0, 244.0], ["M9", 226.0, 250.0], ["M9", 226.0, 256.0], ["M9", 226.0, 284.0], ["M9", 226.0, 290.0], ["M9", 226.0, 296.0],
-  ["M9", 226.0, 324.0], ["M9", 226.0, 330.0], ["M9", 226.0, 336.0], ["M9", 226.0, 364.0], ["M9", 226.0, 370.0], ["M9", 226.0, 376.0],
-  ["M9", 226.0, 404.0], ["M9", 226.0, 410.0], ["M9", 226.0, 416.0], ["M9", 226.0, 444.0], ["M9", 226.0, 450.0], ["M9", 226.0, 456.0],
-  ["M9", 226.0, 484.0], ["M9", 226.0, 490.0], ["M9", 226.0, 496.0], ["M9", 226.0, 524.0], ["M9", 226.0, 530.0], ["M9", 226.0, 536.0],
-  ["M9", 226.0, 564.0], ["M9", 226.0, 570.0], ["M9", 226.0, 576.0], ["M9", 226.0, 604.0], ["M9", 226.0, 610.0], ["M9", 226.0, 616.0],
-  ["M9", 226.0, 644.0], ["M9", 226.0, 650.0], ["M9", 226.0, 656.0], ["M9", 226.0, 684.0], ["M9", 226.0, 690.0], ["M9", 226.0, 696.0],
-  ["M9", 226.0, 724.0], ["M9", 226.0, 730.0], ["M9", 226.0, 736.0], ["M9", 226.0, 764.0], ["M9", 226.0, 770.0], ["M9", 226.0, 776.0],
-  ["M9", 226.0, 804.0], ["M9", 226.0, 810.0], ["M9", 226.0, 816.0], ["M9", 226.0, 844.0], ["M9", 226.0, 850.0], ["M9", 226.0, 856.0],
-  ["M9", 226.0, 884.0], ["M9", 226.0, 890.0], ["M9", 226.0, 896.0], ["M9", 226.0, 924.0], ["M9", 226.0, 930.0], ["M9", 226.0, 936.0],
-  ["M9", 266.0, 4.0], ["M9", 266.0, 10.0], ["M9", 266.0, 16.0], ["M9", 266.0, 44.0], ["M9", 266.0, 50.0], ["M9", 266.0, 56.0],
-  ["M9", 266.0, 84.0], ["M9", 266.0, 90.0], ["M9", 266.0, 96.0], ["M9", 266.0, 124.0], ["M9", 266.0, 130.0], ["M9", 266.0, 136.0],
-  ["M9", 266.0, 164.0], ["M9", 266.0, 170.0], ["M9", 266.0, 176.0], ["M9", 266.0, 204.0], ["M9", 266.0, 210.0], ["M9", 266.0, 216.0],
-  ["M9", 266.0, 244.0], ["M9", 266.0, 250.0], ["M9", 266.0, 256.0], ["M9", 266.0, 284.0], ["M9", 266.0, 290.0], ["M9", 266.0, 296.0],
-  ["M9", 266.0, 324.0], ["M9", 266.0, 330.0], ["M9", 266.0, 336.0], ["M9", 266.0, 364.0], ["M9", 266.0, 370.0], ["M9", 266.0, 376.0],
-  ["M9", 266.0, 404.0], ["M9", 266.0, 410.0], ["M9", 266.0, 416.0], ["M9", 266.0, 444.0], ["M9", 266.0, 450.0], ["M9", 266.0, 456.0],
-  ["M9", 266.0, 484.0], ["M9", 266.0, 490.0], ["M9", 266.0, 496.0], ["M9", 266.0, 524.0], ["M9", 266.0, 530.0], ["M9", 266.0, 536.0],
-  ["M9", 266.0, 564.0], ["M9", 266.0, 570.0], ["M9", 266.0, 576.0], ["M9", 266.0, 604.0], ["M9", 266.0, 610.0], ["M9", 266.0, 616.0],
-  ["M9", 266.0, 644.0], ["M9", 266.0, 650.0], ["M9", 266.0, 656.0], ["M9", 266.0, 684.0], ["M9", 266.0, 690.0], ["M9", 266.0, 696.0],
-  ["M9", 266.0, 724.0], ["M9", 266.0, 730.0], ["M9", 266.0, 736.0], ["M9", 266.0, 764.0], ["M9", 266.0, 770.0], ["M9", 266.0, 776.0],
-  ["M9", 266.0, 804.0], ["M9", 266.0, 810.0], ["M9", 266.0, 816.0], ["M9", 266.0, 844.0], ["M9", 266.0, 850.0], ["M9", 266.0, 856.0],
-  ["M9", 266.0, 884.0], ["M9", 266.0, 890.0], ["M9", 266.0, 896.0], ["M9", 266.0, 924.0], ["M9", 266.0, 930.0], ["M9", 266.0, 936.0],
-  ["M9", 306.0, 4.0], ["M9", 306.0, 10.0], ["M9", 306.0, 16.0], ["M9", 306.0, 44.0], ["M9", 306.0, 50.0], ["M9", 306.0, 56.0],
-  ["M9", 306.0, 84.0], ["M9", 306.0, 90.0], ["M9", 306.0, 96.0], ["M9", 306.0, 124.0], ["M9", 306.0, 130.0], ["M9", 306.0, 136.0],
-  ["M9", 306.0, 164.0], ["M9", 306.0, 170.0], ["M9", 306.0, 176.0], ["M9", 306.0, 204.0], ["M9", 306.0, 210.0], ["M9", 306.0, 216.0],
-  ["M9", 306.0, 244.0], ["M9", 306.0, 250.0], ["M9", 306.0, 256.0], ["M9", 306.0, 284.0], ["M9", 306.0, 290.0], ["M9", 306.0, 296.0],
-  ["M9", 306.0, 324.0], ["M9", 306.0, 330.0], ["M9", 306.0, 336.0], ["M9", 306.0, 364.0], ["M9", 306.0, 370.0], ["M9", 306.0, 376.0],
-  ["M9", 306.0, 404.0], ["M9", 306.0, 410.0], ["M9", 306.0, 416.0], ["M9", 306.0, 444.0], ["M9", 306.0, 450.0], ["M9", 306.0, 456.0],
-  ["M9", 306.0, 484.0], ["M9", 306.0, 490.0], ["M9", 306.0, 496.0], ["M9", 306.0, 524.0], ["M9", 306.0, 530.0], ["M9", 306.0, 536.0],
-  ["M9", 306.0, 564.0], ["M9", 306.0, 570.0], ["M9", 306.0, 576.0], ["M9", 306.0, 604.0], ["M9", 306.0, 610.0], ["M9", 306.0, 616.0],
-  ["M9", 306.0, 644.0], ["M9", 306.0, 650.0], ["M9", 306.0, 656.0], ["M9", 306.0, 684.0], ["M9", 306.0, 690.0], ["M9", 306.0, 696.0],
-  ["M9", 306.0, 724.0], ["M9", 306.0, 730.0], ["M9", 306.0, 736.0], ["M9", 306.0, 764.0], ["M9", 306.0, 770.0], ["M9", 306.0, 776.0],
-  ["M9", 306.0, 804.0], ["M9", 306.0, 810.0], ["M9", 306.0, 816.0], ["M9", 306.0, 844.0], ["M9", 306.0, 850.0], ["M9", 306.0, 856.0],
-  ["M9", 306.0, 884.0], ["M9", 306.0, 890.0], ["M9", 306.0, 896.0], ["M9", 306.0, 924.0], ["M9", 306.0, 930.0], ["M9", 306.0, 936.0],
-  ["M9", 346.0, 4.0], ["M9", 346.0, 10.0], ["M9", 346.0, 16.0], ["M9", 346.0, 44.0], ["M9", 346.0, 50.0], ["M9", 346.0, 56.0],
-  ["M9", 346.0, 84.0], ["M9", 346.0, 90.0], ["M9", 346.0, 96.0], ["M9", 346.0, 124.0], ["M9", 346.0, 130.0], ["M9", 346.0, 136.0],
-  ["M9", 346.0, 164.0], ["M9", 346.0, 170.0], ["M9", 346.0, 176.0], ["M9", 346.0, 204.0], ["M9", 346.0, 210.0], ["M9", 346.0, 216.0],
-  ["M9", 346.0, 244.0], ["M9", 346.0, 250.0], ["M9", 346.0, 256.0], ["M9", 346.0, 284.0], ["M9", 346.0, 290.0], ["M9", 346.0, 296.0],
-  ["M9", 346.0, 324.0], ["M9", 346.0, 330.0], ["M9", 346.0, 336.0], ["M9", 346.0, 364.0], ["M9", 346.0, 370.0], ["M9", 346.0, 376.0],
-  ["M9", 346.0, 404.0], ["M9", 346.0, 410.0], ["M9", 346.0, 416.0], ["M9", 346.0, 444.0], ["M9", 346.0, 450.0], ["M9", 346.0, 456.0],
-  ["M9", 346.0, 484.0], ["M9", 346.0, 490.0], ["M9", 346.0, 496.0], ["M9", 346.0, 524.0], ["M9", 346.0, 530.0], ["M9", 346.0, 536.0],
-  ["M9", 346.0, 564.0], ["M9", 346.0, 570.0], ["M9", 346.0, 576.0], ["M9", 346.0, 604.0], ["M9", 346.0, 610.0], ["M9", 346.0, 616.0],
-  ["M9", 346.0, 644.0], ["M9", 346.0, 650.0], ["M9", 346.0, 656.0], ["M9", 346.0, 684.0], ["M9", 346.0, 690.0], ["M9", 346.0, 696.0],
-  ["M9", 346.0, 724.0], ["M9", 346.0, 730.0], ["M9", 346.0, 736.0], ["M9", 346.0, 764.0], ["M9", 346.0, 770.0], ["M9", 346.0, 776.0],
-  ["M9", 346.0, 804.0], ["M9", 346.0, 810.0], ["M9", 346.0, 816.0], ["M9", 346.0, 844.0], ["M9", 346.0, 850.0], ["M9", 346.0, 856.0],
-  ["M9", 346.0, 884.0], ["M9", 346.0, 890.0], ["M9", 346.0, 896.0], ["M9", 346.0, 924.0], ["M9", 346.0, 930.0], ["M9", 346.0, 936.0],
-  ["M9", 386.0, 4.0], ["M9", 386.0, 10.0], ["M9", 386.0, 16.0], ["M9", 386.0, 44.0], ["M9", 386.0, 50.0], ["M9", 386.0, 56.0],
-  ["M9", 386.0, 84.0], ["M9", 386.0, 90.0], ["M9", 386.0, 96.0], ["M9", 386.0, 124.0], ["M9", 386.0, 130.0], ["M9", 386.0, 136.0],
-  ["M9", 386.0, 164.0], ["M9", 386.0, 170.0], ["M9", 386.0, 176.0], ["M9", 386.0, 204.0], ["M9", 386.0, 210.0], ["M9", 386.0, 216.0],
-  ["M9", 386.0, 244.0], ["M9", 386.0, 250.0], ["M9", 386.0, 256.0], ["M9", 386.0, 284.0], ["M9", 386.0, 290.0], ["M9", 386.0, 296.0],
-  ["M9", 386.0, 324.0], ["M9", 386.0, 330.0], ["M9", 386.0, 336.0], ["M9", 386.0, 364.0], ["M9", 386.0, 370.0], ["M9", 386.0, 376.0],
-  ["M9", 386.0, 404.0], ["M9", 386.0, 410.0], ["M9", 386.0, 416.0], ["M9", 386.0, 444.0], ["M9", 386.0, 450.0], ["M9", 386.0, 456.0],
-  ["M9", 386.0, 484.0], ["M9", 386.0, 490.0], ["M9", 386.0, 496.0], ["M9", 386.0, 524.0], ["M9", 386.0, 530.0], ["M9", 386.0, 536.0],
-  ["M9", 386.0, 564.0], ["M9", 386.0, 570.0], ["M9", 386.0, 576.0], ["M9", 386.0, 604.0], ["M9", 386.0, 610.0], ["M9", 386.0, 616.0],
-  ["M9", 386.0, 644.0], ["M9", 386.0, 650.0], ["M9", 386.0, 656.0], ["M9", 386.0, 684.0], ["M9", 386.0, 690.0], ["M9", 386.0, 696.0],
-  ["M9", 386.0, 724.0], ["M9", 386.0, 730.0], ["M9", 386.0, 736.0], ["M9", 386.0, 764.0], ["M9", 386.0, 770.0], ["M9", 386.0, 776.0],
-  ["M9", 386.0, 804.0], ["M9", 386.0, 810.0], ["M9", 386.0, 816.0], ["M9", 386.0, 844.0], ["M9", 386.0, 850.0], ["M9", 386.0, 856.0],
-  ["M9", 386.0, 884.0], ["M9", 386.0, 890.0], ["M9", 386.0, 896.0], ["M9", 386.0, 924.0], ["M9", 386.0, 930.0], ["M9", 386.0, 936.0],
-  ["M9", 426.0, 4.0], ["M9", 426.0, 10.0], ["M9", 426.0, 16.0], ["M9", 426.0, 44.0], ["M9", 426.0, 50.0], ["M9", 426.0, 56.0],
-  ["M9", 426.0, 84.0], ["M9", 426.0, 90.0], ["M9", 426.0, 96.0], ["M9", 426.0, 124.0], ["M9", 426.0, 130.0], ["M9", 426.0, 136.0],
-  ["M9", 426.0, 164.0], ["M9", 426.0, 170.0], ["M9", 426.0, 176.0], ["M9", 426.0, 204.0], ["M9", 426.0, 210.0], ["M9", 426.0, 216.0],
-  ["M9", 426.0, 244.0], ["M9", 426.0, 250.0], ["M9", 426.0, 256.0], ["M9", 426.0, 284.0], ["M9", 426.0, 290.0], ["M9", 426.0, 296.0],
-  ["M9", 426.0, 324.0], ["M9", 426.0, 330.0], ["M9", 426.0, 336.0], ["M9", 426.0, 364.0], ["M9", 426.0, 370.0], ["M9", 426.0, 376.0],
-  ["M9", 426.0, 404.0], ["M9", 426.0, 410.0], ["M9", 426.0, 416.0], ["M9", 426.0, 444.0], ["M9", 426.0, 450.0], ["M9", 426.0, 456.0],
-  ["M9", 426.0, 484.0], ["M9", 426.0, 490.0], ["M9", 426.0, 496.0], ["M9", 426.0, 524.0], ["M9", 426.0, 530.0], ["M9", 426.0, 536.0],
-  ["M9", 426.0, 564.0], ["M9", 426.0, 570.0], ["M9", 426.0, 576.0], ["M9", 426.0, 604.0], ["M9", 426.0, 610.0], ["M9", 426.0, 616.0],
-  ["M9", 426.0, 644.0], ["M9", 426.0, 650.0], ["M9", 426.0, 656.0], ["M9", 426.0, 684.0], ["M9", 426.0, 690.0], ["M9", 426.0, 696.0],
-  ["M9", 426.0, 724.0], ["M9", 426.0, 730.0], ["M9", 426.0, 736.0], ["M9", 426.0, 764.0], ["M9", 426.0, 770.0], ["M9", 426.0, 776.0],
-  ["M9", 426.0, 804.0], ["M9", 426.0, 810.0], ["M9", 426.0, 816.0], ["M9", 426.0, 844.0], ["M9", 426.0, 850.0], ["M9", 426.0, 856.0],
-  ["M9", 426.0, 884.0], ["M9", 426.0, 890.0], ["M9", 426.0, 896.0], ["M9", 426.0, 924.0], ["M9", 426.0, 930.0], ["M9", 426.0, 936.0],
-  ["M9", 466.0, 4.0], ["M9", 466.0, 10.0], ["M9", 466.0, 16.0], ["M9", 466.0, 44.0], ["M9", 466.0, 50.0], ["M9", 466.0, 56.0],
-  ["M9", 466.0, 84.0], ["M9", 466.0, 90.0], ["M9", 466.0, 96.0], ["M9", 466.0, 124.0], ["M9", 466.0, 130.0], ["M9", 466.0, 136.0],
-  ["M9", 466.0, 164.0], ["M9", 466.0, 170.0], ["M9", 466.0, 176.0], ["M9", 466.0, 204.0], ["M9", 466.0, 210.0], ["M9", 466.0, 216.0],
-  ["M9", 466.0, 244.0], ["M9", 466.0, 250.0], ["M9", 466.0, 256.0], ["M9", 466.0, 284.0], ["M9", 466.0, 290.0], ["M9", 466.0, 296.0],
-  ["M9", 466.0, 324.0], ["M9", 466.0, 330.0], ["M9", 466.0, 336.0], ["M9", 466.0, 364.0], ["M9", 466.0, 370.0], ["M9", 466.0, 376.0],
-  ["M9", 466.0, 404.0], ["M9", 466.0, 410.0], ["M9", 466.0, 416.0], ["M9", 466.0, 444.0], ["M9", 466.0, 450.0], ["M9", 466.0, 456.0],
-  ["M9", 466.0, 484.0], ["M9", 466.0, 490.0], ["M9", 466.0, 496.0], ["M9", 466.0, 524.0], ["M9", 466.0, 530.0], ["M9", 466.0, 536.0],
-  ["M9", 466.0, 564.0], ["M9", 466.0, 570.0], ["M9", 466.0, 576.0], ["M9", 466.0, 604.0], ["M9", 466.0, 610.0], ["M9", 466.0, 616.0],
-  ["M9", 466.0, 644.0], ["M9", 466.0, 650.0], ["M9", 466.0, 656.0], ["M9", 466.0, 684.0], ["M9", 466.0, 690.0], ["M9", 466.0, 696.0],
-  ["M9", 466.0, 724.0], ["M9", 466.0, 730.0], ["M9", 466.0, 736.0], ["M9", 466.0, 764.0], ["M9", 466.0, 770.0], ["M9", 466.0, 776.0],
-  ["M9", 466.0, 804.0], ["M9", 466.0, 810.0], ["M9", 466.0, 816.0], ["M9", 466.0, 844.0], ["M9", 466.0, 850.0], ["M9", 466.0, 856.0],
-  ["M9", 466.0, 884.0], ["M9", 466.0, 890.0], ["M9", 466.0, 896.0], ["M9", 466.0, 924.0], ["M9", 466.0, 930.0], ["M9", 466.0, 936.0],
+  ["M9", 26.0, 24.0], ["M9", 26.0, 30.0], ["M9", 26.0, 36.0], ["M9", 26.0, 64.0], ["M9", 26.0, 70.0], ["M9", 26.0, 76.0],
+  ["M9", 26.0, 104.0], ["M9", 26.0, 110.0], ["M9", 26.0, 116.0], ["M9", 26.0, 144.0], ["M9", 26.0, 150.0], ["M9", 26.0, 156.0],
+  ["M9", 26.0, 184.0], ["M9", 26.0, 190.0], ["M9", 26.0, 196.0], ["M9", 26.0, 224.0], ["M9", 26.0, 230.0], ["M9", 26.0, 236.0],
+  ["M9", 26.0, 264.0], ["M9", 26.0, 270.0], ["M9", 26.0, 276.0], ["M9", 26.0, 304.0], ["M9", 26.0, 310.0], ["M9", 26.0, 316.0],
+  ["M9", 26.0, 344.0], ["M9", 26.0, 350.0], ["M9", 26.0, 356.0], ["M9", 26.0, 384.0], ["M9", 26.0, 390.0], ["M9", 26.0, 396.0],
+  ["M9", 26.0, 424.0], ["M9", 26.0, 430.0], ["M9", 26.0, 436.0], ["M9", 26.0, 464.0], ["M9", 26.0, 470.0], ["M9", 26.0, 476.0],
+  ["M9", 26.0, 504.0], ["M9", 26.0, 510.0], ["M9", 26.0, 516.0], ["M9", 26.0, 544.0], ["M9", 26.0, 550.0], ["M9", 26.0, 556.0],
+  ["M9", 26.0, 584.0], ["M9", 26.0, 590.0], ["M9", 26.0, 596.0], ["M9", 26.0, 624.0], ["M9", 26.0, 630.0], ["M9", 26.0, 636.0],
+  ["M9", 26.0, 664.0], ["M9", 26.0, 670.0], ["M9", 26.0, 676.0], ["M9", 26.0, 704.0], ["M9", 26.0, 710.0], ["M9", 26.0, 716.0],
+  ["M9", 26.0, 744.0], ["M9", 26.0, 750.0], ["M9", 26.0, 756.0], ["M9", 26.0, 784.0], ["M9", 26.0, 790.0], ["M9", 26.0, 796.0],
+  ["M9", 26.0, 824.0], ["M9", 26.0, 830.0], ["M9", 26.0, 836.0], ["M9", 26.0, 864.0], ["M9", 26.0, 870.0], ["M9", 26.0, 876.0],
+  ["M9", 26.0, 904.0], ["M9", 26.0, 910.0], ["M9", 26.0, 916.0], ["M9", 66.0, 24.0], ["M9", 66.0, 30.0], ["M9", 66.0, 36.0],
+  ["M9", 66.0, 64.0], ["M9", 66.0, 70.0], ["M9", 66.0, 76.0], ["M9", 66.0, 104.0], ["M9", 66.0, 110.0], ["M9", 66.0, 116.0],
+  ["M9", 66.0, 144.0], ["M9", 66.0, 150.0], ["M9", 66.0, 156.0], ["M9", 66.0, 184.0], ["M9", 66.0, 190.0], ["M9", 66.0, 196.0],
+  ["M9", 66.0, 224.0], ["M9", 66.0, 230.0], ["M9", 66.0, 236.0], ["M9", 66.0, 264.0], ["M9", 66.0, 270.0], ["M9", 66.0, 276.0],
+  ["M9", 66.0, 304.0], ["M9", 66.0, 310.0], ["M9", 66.0, 316.0], ["M9", 66.0, 344.0], ["M9", 66.0, 350.0], ["M9", 66.0, 356.0],
+  ["M9", 66.0, 384.0], ["M9", 66.0, 390.0], ["M9", 66.0, 396.0], ["M9", 66.0, 424.0], ["M9", 66.0, 430.0], ["M9", 66.0, 436.0],
+  ["M9", 66.0, 464.0], ["M9", 66.0, 470.0], ["M9", 66.0, 476.0], ["M9", 66.0, 504.0], ["M9", 66.0, 510.0], ["M9", 66.0, 516.0],
+  ["M9", 66.0, 544.0], ["M9", 66.0, 550.0], ["M9", 66.0, 556.0], ["M9", 66.0, 584.0], ["M9", 66.0, 590.0], ["M9", 66.0, 596.0],
+  ["M9", 66.0, 624.0], ["M9", 66.0, 630.0], ["M9", 66.0, 636.0], ["M9", 66.0, 664.0], ["M9", 66.0, 670.0], ["M9", 66.0, 676.0],
+  ["M9", 66.0, 704.0], ["M9", 66.0, 710.0], ["M9", 66.0, 716.0], ["M9", 66.0, 744.0], ["M9", 66.0, 750.0], ["M9", 66.0, 756.0],
+  ["M9", 66.0, 784.0], ["M9", 66.0, 790.0], ["M9", 66.0, 796.0], ["M9", 66.0, 824.0], ["M9", 66.0, 830.0], ["M9", 66.0, 836.0],
+  ["M9", 66.0, 864.0], ["M9", 66.0, 870.0], ["M9", 66.0, 876.0], ["M9", 66.0, 904.0], ["M9", 66.0, 910.0], ["M9", 66.0, 916.0],
+  ["M9", 106.0, 24.0], ["M9", 106.0, 30.0], ["M9", 106.0, 36.0], ["M9", 106.0, 64.0], ["M9", 106.0, 70.0], ["M9", 106.0, 76.0],
+  ["M9", 106.0, 104.0], ["M9", 106.0, 110.0], ["M9", 106.0, 116.0], ["M9", 106.0, 144.0], ["M9", 106.0, 150.0], ["M9", 106.0, 156.0],
+  ["M9", 106.0, 184.0], ["M9", 106.0, 190.0], ["M9", 106.0, 196.0], ["M9", 106.0, 224.0], ["M9", 106.0, 230.0], ["M9", 106.0, 236.0],
+  ["M9", 106.0, 264.0], ["M9", 106.0, 270.0], ["M9", 106.0, 276.0], ["M9", 106.0, 304.0], ["M9", 106.0, 310.0], ["M9", 106.0, 316.0],
+  ["M9", 106.0, 344.0], ["M9", 106.0, 350.0], ["M9", 106.0, 356.0], ["M9", 106.0, 384.0], ["M9", 106.0, 390.0], ["M9", 106.0, 396.0],
+  ["M9", 106.0, 424.0], ["M9", 106.0, 430.0], ["M9", 106.0, 436.0], ["M9", 106.0, 464.0], ["M9", 106.0, 470.0], ["M9", 106.0, 476.0],
+  ["M9", 106.0, 504.0], ["M9", 106.0, 510.0], ["M9", 106.0, 516.0], ["M9", 106.0, 544.0], ["M9", 106.0, 550.0], ["M9", 106.0, 556.0],
+  ["M9", 106.0, 584.0], ["M9", 106.0, 590.0], ["M9", 106.0, 596.0], ["M9", 106.0, 624.0], ["M9", 106.0, 630.0], ["M9", 106.0, 636.0],
+  ["M9", 106.0, 664.0], ["M9", 106.0, 670.0], ["M9", 106.0, 676.0], ["M9", 106.0, 704.0], ["M9", 106.0, 710.0], ["M9", 106.0, 716.0],
+  ["M9", 106.0, 744.0], ["M9", 106.0, 750.0], ["M9", 106.0, 756.0], ["M9", 106.0, 784.0], ["M9", 106.0, 790.0], ["M9", 106.0, 796.0],
+  ["M9", 106.0, 824.0], ["M9", 106.0, 830.0], ["M9", 106.0, 836.0], ["M9", 106.0, 864.0], ["M9", 106.0, 870.0], ["M9", 106.0, 876.0],
+  ["M9", 106.0, 904.0], ["M9", 106.0, 910.0], ["M9", 106.0, 916.0], ["M9", 146.0, 24.0], ["M9", 146.0, 30.0], ["M9", 146.0, 36.0],
+  ["M9", 146.0, 64.0], ["M9", 146.0, 70.0], ["M9", 146.0, 76.0], ["M9", 146.0, 104.0], ["M9", 146.0, 110.0], ["M9", 146.0, 116.0],
+  ["M9", 146.0, 144.0], ["M9", 146.0, 150.0], ["M9", 146.0, 156.0], ["M9", 146.0, 184.0], ["M9", 146.0, 190.0], ["M9", 146.0, 196.0],
+  ["M9", 146.0, 224.0], ["M9", 146.0, 230.0], ["M9", 146.0, 236.0], ["M9", 146.0, 264.0], ["M9", 146.0, 270.0], ["M9", 146.0, 276.0],
+  ["M9", 146.0, 304.0], ["M9", 146.0, 310.0], ["M9", 146.0, 316.0], ["M9", 146.0, 344.0], ["M9", 146.0, 350.0], ["M9", 146.0, 356.0],
+  ["M9", 146.0, 384.0], ["M9", 146.0, 390.0], ["M9", 146.0, 396.0], ["M9", 146.0, 424.0], ["M9", 146.0, 430.0], ["M9", 146.0, 436.0],
+  ["M9", 146.0, 464.0], ["M9", 146.0, 470.0], ["M9", 146.0, 476.0], ["M9", 146.0, 504.0], ["M9", 146.0, 510.0], ["M9", 146.0, 516.0],
+  ["M9", 146.0, 544.0], ["M9", 146.0, 550.0], ["M9", 146.0, 556.0], ["M9", 146.0, 584.0], ["M9", 146.0, 590.0], ["M9", 146.0, 596.0],
+  ["M9", 146.0, 624.0], ["M9", 146.0, 630.0], ["M9", 146.0, 636.0], ["M9", 146.0, 664.0], ["M9", 146.0, 670.0], ["M9", 146.0, 676.0],
+  ["M9", 146.0, 704.0], ["M9", 146.0, 710.0], ["M9", 146.0, 716.0], ["M9", 146.0, 744.0], ["M9", 146.0, 750.0], ["M9", 146.0, 756.0],
+  ["M9", 146.0, 784.0], ["M9", 146.0, 790.0], ["M9", 146.0, 796.0], ["M9", 146.0, 824.0], ["M9", 146.0, 830.0], ["M9", 146.0, 836.0],
+  ["M9", 146.0, 864.0], ["M9", 146.0, 870.0], ["M9", 146.0, 876.0], ["M9", 146.0, 904.0], ["M9", 146.0, 910.0], ["M9", 146.0, 916.0],
+  ["M9", 186.0, 24.0], ["M9", 186.0, 30.0], ["M9", 186.0, 36.0], ["M9", 186.0, 64.0], ["M9", 186.0, 70.0], ["M9", 186.0, 76.0],
+  ["M9", 186.0, 104.0], ["M9", 186.0, 110.0], ["M9", 186.0, 116.0], ["M9", 186.0, 144.0], ["M9", 186.0, 150.0], ["M9", 186.0, 156.0],
+  ["M9", 186.0, 184.0], ["M9", 186.0, 190.0], ["M9", 186.0, 196.0], ["M9", 186.0, 224.0], ["M9", 186.0, 230.0], ["M9", 186.0, 236.0],
+  ["M9", 186.0, 264.0], ["M9", 186.0, 270.0], ["M9", 186.0, 276.0], ["M9", 186.0, 304.0], ["M9", 186.0, 310.0], ["M9", 186.0, 316.0],
+  ["M9", 186.0, 344.0], ["M9", 186.0, 350.0], ["M9", 186.0, 356.0], ["M9", 186.0, 384.0], ["M9", 186.0, 390.0], ["M9", 186.0, 396.0],
+  ["M9", 186.0, 424.0], ["M9", 186.0, 430.0], ["M9", 186.0, 436.0], ["M9", 186.0, 464.0], ["M9", 186.0, 470.0], ["M9", 186.0, 476.0],
+  ["M9", 186.0, 504.0], ["M9", 186.0, 510.0], ["M9", 186.0, 516.0], ["M9", 186.0, 544.0], ["M9", 186.0, 550.0], ["M9", 186.0, 556.0],
+  ["M9", 186.0, 584.0], ["M9", 186.0, 590.0], ["M9", 186.0, 596.0], ["M9", 186.0, 624.0], ["M9", 186.0, 630.0], ["M9", 186.0, 636.0],
+  ["M9", 186.0, 664.0], ["M9", 186.0, 670.0], ["M9", 186.0, 676.0], ["M9", 186.0, 704.0], ["M9", 186.0, 710.0], ["M9", 186.0, 716.0],
+  ["M9", 186.0, 744.0], ["M9", 186.0, 750.0], ["M9", 186.0, 756.0], ["M9", 186.0, 784.0], ["M9", 186.0, 790.0], ["M9", 186.0, 796.0],
+  ["M9", 186.0, 824.0], ["M9", 186.0, 830.0], ["M9", 186.0, 836.0], ["M9", 186.0, 864.0], ["M9", 186.0, 870.0], ["M9", 186.0, 876.0],
+  ["M9", 186.0, 904.0], ["M9", 186.0, 910.0], ["M9", 186.0, 916.0], ["M9", 226.0, 24.0], ["M9", 226.0, 30.0], ["M9", 226.0, 36.0],
+  ["M9", 226.0, 64.0], ["M9", 226.0, 70.0], ["M9", 226.0, 76.0], ["M9", 226.0, 104.0], ["M9", 226.0, 110.0], ["M9", 226.0, 116.0],
+  ["M9", 226.0, 144.0], ["M9", 226.0, 150.0], ["M9", 226.0, 156.0], ["M9", 226.0, 184.0], ["M9", 226.0, 190.0], ["M9", 226.0, 196.0],
+  ["M9", 226.0, 224.0], ["M9", 226.0, 230.0], ["M9", 226.0, 236.0], ["M9", 226.0, 264.0], ["M9", 226.0, 270.0], ["M9", 226.0, 276.0],
+  ["M9", 226.0, 304.0], ["M9", 226.0, 310.0], ["M9", 226.0, 316.0], ["M9", 226.0, 344.0], ["M9", 226.0, 350.0], ["M9", 226.0, 356.0],
+  ["M9", 226.0, 384.0], ["M9", 226.0, 390.0], ["M9", 226.0, 396.0], ["M9", 226.0, 424.0], ["M9", 226.0, 430.0], ["M9", 226.0, 436.0],
+  ["M9", 226.0, 464.0], ["M9", 226.0, 470.0], ["M9", 226.0, 476.0], ["M9", 226.0, 504.0], ["M9", 226.0, 510.0], ["M9", 226.0, 516.0],
+  ["M9", 226.0, 544.0], ["M9", 226.0, 550.0], ["M9", 226.0, 556.0], ["M9", 226.0, 584.0], ["M9", 226.0, 590.0], ["M9", 226.0, 596.0],
+  ["M9", 226.0, 624.0], ["M9", 226.0, 630.0], ["M9", 226.0, 636.0], ["M9", 226.0, 664.0], ["M9", 226.0, 670.0], ["M9", 226.0, 676.0],
+  ["M9", 226.0, 704.0], ["M9", 226.0, 710.0], ["M9", 226.0, 716.0], ["M9", 226.0, 744.0], ["M9", 226.0, 750.0], ["M9", 226.0, 756.0],
+  ["M9", 226.0, 784.0], ["M9", 226.0, 790.0], ["M9", 226.0, 796.0], ["M9", 226.0, 824.0], ["M9", 226.0, 830.0], ["M9", 226.0, 836.0],
+  ["M9", 226.0, 864.0], ["M9", 226.0, 870.0], ["M9", 226.0, 876.0], ["M9", 226.0, 904.0], ["M9", 226.0, 910.0], ["M9", 226.0, 916.0],
+  ["M9", 266.0, 24.0], ["M9", 266.0, 30.0], ["M9", 266.0, 36.0], ["M9", 266.0, 64.0], ["M9", 266.0, 70.0], ["M9", 266.0, 76.0],
+  ["M9", 266.0, 104.0], ["M9", 266.0, 110.0], ["M9", 266.0, 116.0], ["M9", 266.0, 144.0], ["M9", 266.0, 150.0], ["M9", 266.0, 156.0],
+  ["M9", 266.0, 184.0], ["M9", 266.0, 190.0], ["M9", 266.0, 196.0], ["M9", 266.0, 224.0], ["M9", 266.0, 230.0], ["M9", 266.0, 236.0],
+  ["M9", 266.0, 264.0], ["M9", 266.0, 270.0], ["M9", 266.0, 276.0], ["M9", 266.0, 304.0], ["M9", 266.0, 310.0], ["M9", 266.0, 316.0],
+  ["M9", 266.0, 344.0], ["M9", 266.0, 350.0], ["M9", 266.0, 356.0], ["M9", 266.0, 384.0], ["M9", 266.0, 390.0], ["M9", 266.0, 396.0],
+  ["M9", 266.0, 424.0], ["M9", 266.0, 430.0], ["M9", 266.0, 436.0], ["M9", 266.0, 464.0], ["M9", 266.0, 470.0], ["M9", 266.0, 476.0],
+  ["M9", 266.0, 504.0], ["M9", 266.0, 510.0], ["M9", 266.0, 516.0], ["M9", 266.0, 544.0], ["M9", 266.0, 550.0], ["M9", 266.0, 556.0],
+  ["M9", 266.0, 584.0], ["M9", 266.0, 590.0], ["M9", 266.0, 596.0], ["M9", 266.0, 624.0], ["M9", 266.0, 630.0], ["M9", 266.0, 636.0],
+  ["M9", 266.0, 664.0], ["M9", 266.0, 670.0], ["M9", 266.0, 676.0], ["M9", 266.0, 704.0], ["M9", 266.0, 710.0], ["M9", 266.0, 716.0],
+  ["M9", 266.0, 744.0], ["M9", 266.0, 750.0], ["M9", 266.0, 756.0], ["M9", 266.0, 784.0], ["M9", 266.0, 790.0], ["M9", 266.0, 796.0],
+  ["M9", 266.0, 824.0], ["M9", 266.0, 830.0], ["M9", 266.0, 836.0], ["M9", 266.0, 864.0], ["M9", 266.0, 870.0], ["M9", 266.0, 876.0],
+  ["M9", 266.0, 904.0], ["M9", 266.0, 910.0], ["M9", 266.0, 916.0], ["M9", 306.0, 24.0], ["M9", 306.0, 30.0], ["M9", 306.0, 36.0],
+  ["M9", 306.0, 64.0], ["M9", 306.0, 70.0], ["M9", 306.0, 76.0], ["M9", 306.0, 104.0], ["M9", 306.0, 110.0], ["M9", 306.0, 116.0],
+  ["M9", 306.0, 144.0], ["M9", 306.0, 150.0], ["M9", 306.0, 156.0], ["M9", 306.0, 184.0], ["M9", 306.0, 190.0], ["M9", 306.0, 196.0],
+  ["M9", 306.0, 224.0], ["M9", 306.0, 230.0], ["M9", 306.0, 236.0], ["M9", 306.0, 264.0], ["M9", 306.0, 270.0], ["M9", 306.0, 276.0],
+  ["M9", 306.0, 304.0], ["M9", 306.0, 310.0], ["M9", 306.0, 316.0], ["M9", 306.0, 344.0], ["M9", 306.0, 350.0], ["M9", 306.0, 356.0],
+  ["M9", 306.0, 384.0], ["M9", 306.0, 390.0], ["M9", 306.0, 396.0], ["M9", 306.0, 424.0], ["M9", 306.0, 430.0], ["M9", 306.0, 436.0],
+  ["M9", 306.0, 464.0], ["M9", 306.0, 470.0], ["M9", 306.0, 476.0], ["M9", 306.0, 504.0], ["M9", 306.0, 510.0], ["M9", 306.0, 516.0],
+  ["M9", 306.0, 544.0], ["M9", 306.0, 550.0], ["M9", 306.0, 556.0], ["M9", 306.0, 584.0], ["M9", 306.0, 590.0], ["M9", 306.0, 596.0],
+  ["M9", 306.0, 624.0], ["M9", 306.0, 630.0], ["M9", 306.0, 636.0], ["M9", 306.0, 664.0], ["M9", 306.0, 670.0], ["M9", 306.0, 676.0],
+  ["M9", 306.0, 704.0], ["M9", 306.0, 710.0], ["M9", 306.0, 716.0], ["M9", 306.0, 744.0], ["M9", 306.0, 750.0], ["M9", 306.0, 756.0],
+  ["M9", 306.0, 784.0], ["M9", 306.0, 790.0], ["M9", 306.0, 796.0], ["M9", 306.0, 824.0], ["M9", 306.0, 830.0], ["M9", 306.0, 836.0],
+  ["M9", 306.0, 864.0], ["M9", 306.0, 870.0], ["M9", 306.0, 876.0], ["M9", 306.0, 904.0], ["M9", 306.0, 910.0], ["M9", 306.0, 916.0],
+  ["M9", 346.0, 24.0], ["M9", 346.0, 30.0], ["M9", 346.0, 36.0], ["M9", 346.0, 64.0], ["M9", 346.0, 70.0], ["M9", 346.0, 76.0],
+  ["M9", 346.0, 104.0], ["M9", 346.0, 110.0], ["M9", 346.0, 116.0], ["M9", 346.0, 144.0], ["M9", 346.0, 150.0], ["M9", 346.0, 156.0],
+  ["M9", 346.0, 184.0], ["M9", 346.0, 190.0], ["M9", 346.0, 196.0], ["M9", 346.0, 224.0], ["M9", 346.0, 230.0], ["M9", 346.0, 236.0],
+  ["M9", 346.0, 264.0], ["M9", 346.0, 270.0], ["M9", 346.0, 276.0], ["M9", 346.0, 304.0], ["M9", 346.0, 310.0], ["M9", 346.0, 316.0],
+  ["M9", 346.0, 344.0], ["M9", 346.0, 350.0], ["M9", 346.0, 356.0], ["M9", 346.0, 384.0], ["M9", 346.0, 390.0], ["M9", 346.0, 396.0],
+  ["M9", 346.0, 424.0], ["M9", 346.0, 430.0], ["M9", 346.0, 436.0], ["M9", 346.0, 464.0], ["M9", 346.0, 470.0], ["M9", 346.0, 476.0],
+  ["M9", 346.0, 504.0], ["M9", 346.0, 510.0], ["M9", 346.0, 516.0], ["M9", 346.0, 544.0], ["M9", 346.0, 550.0], ["M9", 346.0, 556.0],
+  ["M9", 346.0, 584.0], ["M9", 346.0, 590.0], ["M9", 346.0, 596.0], ["M9", 346.0, 624.0], ["M9", 346.0, 630.0], ["M9", 346.0, 636.0],
+  ["M9", 346.0, 664.0], ["M9", 346.0, 670.0], ["M9", 346.0, 676.0], ["M9", 346.0, 704.0], ["M9", 346.0, 710.0], ["M9", 346.0, 716.0],
+  ["M9", 346.0, 744.0], ["M9", 346.0, 750.0], ["M9", 346.0, 756.0], ["M9", 346.0, 784.0], ["M9", 346.0, 790.0], ["M9", 346.0, 796.0],
+  ["M9", 346.0, 824.0], ["M9", 346.0, 830.0], ["M9", 346.0, 836.0], ["M9", 346.0, 864.0], ["M9", 346.0, 870.0], ["M9", 346.0, 876.0],
+  ["M9", 346.0, 904.0], ["M9", 346.0, 910.0], ["M9", 346.0, 916.0], ["M9", 386.0, 24.0], ["M9", 386.0, 30.0], ["M9", 386.0, 36.0],
+  ["M9", 386.0, 64.0], ["M9", 386.0, 70.0], ["M9", 386.0, 76.0], ["M9", 386.0, 104.0], ["M9", 386.0, 110.0], ["M9", 386.0, 116.0],
+  ["M9", 386.0, 144.0], ["M9", 386.0, 150.0], ["M9", 386.0, 156.0], ["M9", 386.0, 184.0], ["M9", 386.0, 190.0], ["M9", 386.0, 196.0],
+  ["M9", 386.0, 224.0], ["M9", 386.0, 230.0], ["M9", 386.0, 236.0], ["M9", 386.0, 264.0], ["M9", 386.0, 270.0], ["M9", 386.0, 276.0],
+  ["M9", 386.0, 304.0], ["M9", 386.0, 310.0], ["M9", 386.0, 316.0], ["M9", 386.0, 344.0], ["M9", 386.0, 350.0], ["M9", 386.0, 356.0],
+  ["M9", 386.0, 384.0], ["M9", 386.0, 390.0], ["M9", 386.0, 396.0], ["M9", 386.0, 424.0], ["M9", 386.0, 430.0], ["M9", 386.0, 436.0],
+  ["M9", 386.0, 464.0], ["M9", 386.0, 470.0], ["M9", 386.0, 476.0], ["M9", 386.0, 504.0], ["M9", 386.0, 510.0], ["M9", 386.0, 516.0],
+  ["M9", 386.0, 544.0], ["M9", 386.0, 550.0], ["M9", 386.0, 556.0], ["M9", 386.0, 584.0], ["M9", 386.0, 590.0], ["M9", 386.0, 596.0],
+  ["M9", 386.0, 624.0], ["M9", 386.0, 630.0], ["M9", 386.0, 636.0], ["M9", 386.0, 664.0], ["M9", 386.0, 670.0], ["M9", 386.0, 676.0],
+  ["M9", 386.0, 704.0], ["M9", 386.0, 710.0], ["M9", 386.0, 716.0], ["M9", 386.0, 744.0], ["M9", 386.0, 750.0], ["M9", 386.0, 756.0],
+  ["M9", 386.0, 784.0], ["M9", 386.0, 790.0], ["M9", 386.0, 796.0], ["M9", 386.0, 824.0], ["M9", 386.0, 830.0], ["M9", 386.0, 836.0],
+  ["M9", 386.0, 864.0], ["M9", 386.0, 870.0], ["M9", 386.0, 876.0], ["M9", 386.0, 904.0], ["M9", 386.0, 910.0], ["M9", 386.0, 916.0],
+  ["M9", 426.0, 24.0], ["M9", 426.0, 30.0], ["M9", 426.0, 36.0], ["M9", 426.0, 64.0], ["M9", 426.0, 70.0], ["M9", 426.0, 76.0],
+  ["M9", 426.0, 104.0], ["M9", 426.0, 110.0], ["M9", 426.0, 116.0], ["M9", 426.0, 144.0], ["M9", 426.0, 150.0], ["M9", 426.0, 156.0],
+  ["M9", 426.0, 184.0], ["M9", 426.0, 190.0], ["M9", 426.0, 196.0], ["M9", 426.0, 224.0], ["M9", 426.0, 230.0], ["M9", 426.0, 236.0],
+  ["M9", 426.0, 264.0], ["M9", 426.0, 270.0], ["M9", 426.0, 276.0], ["M9", 426.0, 304.0], ["M9", 426.0, 310.0], ["M9", 426.0, 316.0],
+  ["M9", 426.0, 344.0], ["M9", 426.0, 350.0], ["M9", 426.0, 356.0], ["M9", 426.0, 384.0], ["M9", 426.0, 390.0], ["M9", 426.0, 396.0],
+  ["M9", 426.0, 424.0], ["M9", 426.0, 430.0], ["M9", 426.0, 436.0], ["M9", 426.0, 464.0], ["M9", 426.0, 470.0], ["M9", 426.0, 476.0],
+  ["M9", 426.0, 504.0], ["M9", 426.0, 510.0], ["M9", 426.0, 516.0], ["M9", 426.0, 544.0], ["M9", 426.0, 550.0], ["M9", 426.0, 556.0],
+  ["M9", 426.0, 584.0], ["M9", 426.0, 590.0], ["M9", 426.0, 596.0], ["M9", 426.0, 624.0], ["M9", 426.0, 630.0], ["M9", 426.0, 636.0],
+  ["M9", 426.0, 664.0], ["M9", 426.0, 670.0], ["M9", 426.0, 676.0], ["M9", 426.0, 704.0], ["M9", 426.0, 710.0], ["M9", 426.0, 716.0],
+  ["M9", 426.0, 744.0], ["M9", 426.0, 750.0], ["M9", 426.0, 756.0], ["M9", 426.0, 784.0], ["M9", 426.0, 790.0], ["M9", 426.0, 796.0],
+  ["M9", 426.0, 824.0], ["M9", 426.0, 830.0], ["M9", 426.0, 836.0], ["M9", 426.0, 864.0], ["M9", 426.0, 870.0], ["M9", 426.0, 876.0],
+  ["M9", 426.0, 904.0], ["M9", 426.0, 910.0], ["M9", 426.0, 916.0], ["M9", 466.0, 24.0], ["M9", 466.0, 30.0], ["M9", 466.0, 36.0],
+  ["M9", 466.0, 64.0], ["M9", 466.0, 70.0], ["M9", 466.0, 76.0], ["M9", 466.0, 104.0], ["M9", 466.0, 110.0], ["M9", 466.0, 116.0],
+  ["M9", 466.0, 144.0], ["M9", 466.0, 150.0], ["M9", 466.0, 156.0], ["M9", 466.0, 184.0], ["M9", 466.0, 190.0], ["M9", 466.0, 196.0],
+  ["M9", 466.0, 224.0], ["M9", 466.0, 230.0], ["M9", 466.0, 236.0], ["M9", 466.0, 264.0], ["M9", 466.0, 270.0], ["M9", 466.0, 276.0],
+  ["M9", 466.0, 304.0], ["M9", 466.0, 310.0], ["M9", 466.0, 316.0], ["M9", 466.0, 344.0], ["M9", 466.0, 350.0], ["M9", 466.0, 356.0],
+  ["M9", 466.0, 384.0], ["M9", 466.0, 390.0], ["M9", 466.0, 396.0], ["M9", 466.0, 424.0], ["M9", 466.0, 430.0], ["M9", 466.0, 436.0],
+  ["M9", 466.0, 464.0], ["M9", 466.0, 470.0], ["M9", 466.0, 476.0], ["M9", 466.0, 504.0], ["M9", 466.0, 510.0], ["M9", 466.0, 516.0],
+  ["M9", 466.0, 544.0], ["M9", 466.0, 550.0], ["M9", 466.0, 556.0], ["M9", 466.0, 584.0], ["M9", 466.0, 590.0], ["M9", 466.0, 596.0],
+  ["M9", 466.0, 624.0], ["M9", 466.0, 630.0], ["M9", 466.0, 636.0], ["M9", 466.0, 664.0], ["M9", 466.0, 670.0], ["M9", 466.0, 676.0],
+  ["M9", 466.0, 704.0], ["M9", 466.0, 710.0], ["M9", 466.0, 716.0], ["M9", 466.0, 744.0], ["M9", 466.0, 750.0], ["M9", 466.0, 756.0],
+  ["M9", 466.0, 784.0], ["M9", 466.0, 790.0], ["M9", 466.0, 796.0], ["M9", 466.0, 824.0], ["M9", 466.0, 830.0], ["M9", 466.0, 836.0],
+  ["M9", 466.0, 864.0], ["M9", 466.0, 870.0], ["M9", 466.0, 876.0], ["M9", 466.0, 904.0], ["M9", 466.0, 910.0], ["M9", 466.0, 916.0],
 ]

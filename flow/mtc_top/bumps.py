@@ -2,9 +2,9 @@
 """Print the top's [power] table of supply bumps for signoff/mtc_top.toml.
 
 Each rail has a bump every 40 um along every M9 strap of its net (VDD straps
-at x = 6 + 40k, VSS at 26 + 40k), VSS a row between VDD's rows. The VSS rows
-start 10 um above the bottom edge and the VDD rows 30 um, so both rails have a
-row within 30 um of the bottom edge, where the foot's cells sit. A bump is
+at x = 6 + 40k, VSS at 26 + 40k). Both rails' rows start 30 um above the
+bottom edge, within reach of the foot's cells, because the VSS straps on M9
+begin 23.47 um up and a row lower down would lie off them. A bump is
 fed at three points 6 um apart along its strap, under a 16 um pad.
 """
 
@@ -36,7 +36,7 @@ def main():
     vdd_columns = [6.0 + PITCH * index for index in range(int((args.width - 6.0) // PITCH) + 1)]
     vss_columns = [26.0 + PITCH * index for index in range(int((args.width - 26.0) // PITCH) + 1)]
     vdd_rows = [30.0 + PITCH * index for index in range(int((args.height - 40.0) // PITCH) + 1)]
-    vss_rows = [10.0 + PITCH * index for index in range(int((args.height - 20.0) // PITCH) + 1)]
+    vss_rows = [30.0 + PITCH * index for index in range(int((args.height - 40.0) // PITCH) + 1)]
     print('[power]\nmode = "func"')
     print(table("VDD", points(vdd_columns, vdd_rows)))
     print(table("VSS", points(vss_columns, vss_rows)))
