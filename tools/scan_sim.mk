@@ -10,18 +10,24 @@ SCAN_DIR ?= build/scan_shift
 SCAN_KIT ?= $(ASAP7_DIR)/verilog/stdcell
 SCAN_MACRO_MODELS ?= $(sort $(wildcard $(SCAN_ROOT)/tb/models/*.sv))
 SCAN_MARGIN ?= 128
+SCAN_PATTERN ?= random
 SCAN_TIMEOUT ?= 1800
 
 # four-state, zero delay, from X
 SCAN_SIM = $(SIM_TOOL) sim -nospecify --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 
 SCAN_PREPARE = $(PYTHON) scripts/scan_shift.py prepare --kit $(SCAN_KIT) --macro-models $(SCAN_MACRO_MODELS) \
-  --margin $(SCAN_MARGIN)
+  --margin $(SCAN_MARGIN) --pattern $(SCAN_PATTERN)
 
-# trace, simulate and check one level: (folder, netlists)
+# trace, simulate and check one level: (folder, netlists, more simulator options)
 scan_shift = $(SCAN_PREPARE) $(foreach netlist,$(2),--netlist $(netlist)) --out $(1) \
-  && { timeout $(SCAN_TIMEOUT) $(SCAN_SIM) -f $(1)/files.f --top $$(cat $(1)/top.txt) > $(1)/sim.log 2>&1; \
+  && { timeout $(SCAN_TIMEOUT) $(SCAN_SIM) -f $(1)/files.f --top $$(cat $(1)/top.txt) $(3) > $(1)/sim.log 2>&1; \
   $(PYTHON) scripts/scan_shift.py check --out $(1) --status $$?; }
+
+# simulator options that write the activity of the design under test as SAIF,
+# from the cycle after every chain is full to the end: (folder)
+SCAN_ACTIVITY = --activity $(1)/activity.saif --activity-scope $$(cat $(1)/top.txt).dut \
+  --activity-from $$(cat $(1)/steady.txt)
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-bad
 
