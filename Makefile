@@ -18,6 +18,7 @@ help:
 	@echo "make flat-timing      flat timing of the top with its slices, four sessions"
 	@echo "make handoff          hand-off views of both levels in build/handoff"
 	@echo "make slice-budgets    the slice's port and clock budgets in doc/slice_budgets.rst"
+	@echo "make shift-power      power and static IR drop of both levels while shifting"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          rebuild every level and run the whole sign-off"
 
@@ -31,6 +32,7 @@ help:
 -include tools/flat.mk
 -include scripts/gate.mk
 -include flow/handoff.mk
+-include scripts/shift_power.mk
 
 # what CI runs, on a clean checkout
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -73,7 +75,7 @@ ci-checks: ci-flow
 	  flat-table-bad gate-bad handoff-bad
 	$(MAKE) slice-gate
 	$(MAKE) top-gate
-	$(MAKE) scan-shift-slice scan-shift-top scan-shift-bad
+	$(MAKE) scan-shift-slice scan-shift-top scan-shift-bad shift-power-bad
 
 # every level from a clean checkout to GDS, then the whole sign-off and the project's scripts
 signoff:
@@ -82,4 +84,4 @@ signoff:
 	$(MAKE) slice-scripts top-check
 	signoff run signoff/mtc_slice.toml -j 8 --out $(SIGNOFF_OUT)/mtc_slice
 	signoff run signoff/mtc_top.toml -j 4 --out $(SIGNOFF_OUT)/mtc_top
-	$(MAKE) top-scripts flat-timing scan-shift
+	$(MAKE) top-scripts flat-timing scan-shift shift-power

@@ -277,6 +277,8 @@ Records
 - ``flat-timing.rst``: flat timing of the top with its slices, per-instance
   insertion and boundary slack.
 - ``scan-shift.rst``: the scan shift of every chain at both levels.
+- ``scan-shift-power.rst``: power and static IR drop of both levels while
+  shifting, against the functional workload.
 - ``top-fixes.rst``: gate-level runs, the reset crossing, supply bumps, the
   SLVT swap and the rebuilt top with its whole sign-off run.
 - ``signoff/``: excerpts of the whole sign-off runs of both levels.

@@ -692,7 +692,7 @@ def chain_line(chain):
 
 # testbench
 
-def testbench(design, chains, cycles):
+def testbench(design, chains, cycles, pattern="random"):
     top = design.top
     clocks = []
     for chain in chains:
@@ -769,11 +769,14 @@ def testbench(design, chains, cycles):
     lines.append("        if (first_bad[chain] < 0) first_bad[chain] = cycle;")
     lines.append("      end")
     lines.append("    end")
-    lines.append("    state[chain] ^= state[chain] << 13;")
-    lines.append("    state[chain] ^= state[chain] >> 17;")
-    lines.append("    state[chain] ^= state[chain] << 5;")
-    lines.append("    sent[chain][cycle] = state[chain][0];")
-    lines.append(f"    {SCAN_IN}[chain] = state[chain][0];")
+    if pattern == "alternating":
+        lines.append("    sent[chain][cycle] = (cycle + chain) % 2;")
+    else:
+        lines.append("    state[chain] ^= state[chain] << 13;")
+        lines.append("    state[chain] ^= state[chain] >> 17;")
+        lines.append("    state[chain] ^= state[chain] << 5;")
+        lines.append("    sent[chain][cycle] = state[chain][0];")
+    lines.append(f"    {SCAN_IN}[chain] = sent[chain][cycle];")
     lines.append("  endtask")
     lines.append("")
     for clock in clocks:
@@ -820,7 +823,7 @@ def wrappers(design):
 def prepare(args):
     out = args.out
     os.makedirs(out, exist_ok=True)
-    for name in ("files.f", "top.txt", "chains.json", "sim.log", f"{TESTBENCH}.sv", "cells.sv"):
+    for name in ("files.f", "top.txt", "steady.txt", "chains.json", "sim.log", f"{TESTBENCH}.sv", "cells.sv"):
         if os.path.exists(os.path.join(out, name)):
             os.remove(os.path.join(out, name))
     netlists = [os.path.abspath(path) for path in args.netlist]
@@ -850,7 +853,7 @@ def prepare(args):
 
     cycles = longest + args.margin
     with open(os.path.join(out, f"{TESTBENCH}.sv"), "w") as handle:
-        handle.write(testbench(design, chains, cycles))
+        handle.write(testbench(design, chains, cycles, args.pattern))
     with open(os.path.join(out, "cells.sv"), "w") as handle:
         handle.write(wrappers(design))
     files = kit_files + [os.path.abspath(os.path.join(out, "cells.sv"))] + macro_paths + netlists \
@@ -859,11 +862,17 @@ def prepare(args):
         handle.write("\n".join(files) + "\n")
     with open(os.path.join(out, "top.txt"), "w") as handle:
         handle.write(TESTBENCH + "\n")
-    record = {"top": design.top.name, "netlists": netlists, "cycles": cycles, "chains": chains,
-              "summary": summary}
+
+    # every flop holds pattern bits one cycle after the longest chain has filled
+    steady_ps = round((longest + 2) * SHIFT_PERIOD_NS * 1000)
+    with open(os.path.join(out, "steady.txt"), "w") as handle:
+        handle.write(f"{steady_ps}\n")
+    record = {"top": design.top.name, "netlists": netlists, "cycles": cycles, "pattern": args.pattern,
+              "steady_ps": steady_ps, "chains": chains, "summary": summary}
     with open(os.path.join(out, "chains.json"), "w") as handle:
         json.dump(record, handle, indent=1)
-    print(f"testbench: {cycles} shift cycles at {SHIFT_PERIOD_NS:g} ns")
+    print(f"testbench: {cycles} shift cycles at {SHIFT_PERIOD_NS:g} ns, {args.pattern} bits, "
+          f"every chain full from {steady_ps / 1000:g} ns")
     return 0
 
 
@@ -937,6 +946,8 @@ def main():
     first.add_argument("--kit", required=True, help="folder of the kit's behavioural cell models")
     first.add_argument("--macro-models", nargs="*", default=[], help="models of the SRAM macros")
     first.add_argument("--margin", type=int, default=128, help="shift cycles beyond the longest chain")
+    first.add_argument("--pattern", choices=("random", "alternating"), default="random",
+                       help="bits shifted into every chain")
     first.add_argument("--out", required=True)
     second = commands.add_parser("check", help="read the simulation log")
     second.add_argument("--out", required=True)
