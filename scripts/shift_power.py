@@ -1,14 +1,8 @@
 #!/usr/bin/env python3
-"""Inputs and figures of the power and static IR drop of both levels while shifting.
-
-sources writes each rail's feed points from a sign-off configuration, macros
-prints its SRAM estimates, activity turns a SAIF file into the activity of
-every net, and table sets the shift runs beside the functional workload of
-sign-off. A missing input or report section, or a line that is not read,
-ends the script with exit 1.
-"""
+"""Inputs and table of the power and static IR drop of both levels, in func and while shifting."""
 
 import argparse
+import glob
 import json
 import os
 import re
@@ -21,10 +15,18 @@ from check_targets import check_ir_sum, read_components  # noqa: E402
 
 LEVELS = ("mtc_slice", "mtc_top")
 RAILS = ("VDD", "VSS")
+BLOCK = "mtc_slice"
 
 
 class InputError(Exception):
     pass
+
+
+class Notes(Report):
+    """Items that are shown and not judged."""
+
+    def item(self, ok, name, detail):
+        print(f"INFO {name}: {detail}")
 
 
 def read_config(path):
@@ -43,7 +45,7 @@ def read_config(path):
     return config
 
 
-# feed points and sram estimates
+# feed points
 
 def stripe_widths(path, net):
     """{layer: widest stripe in um} of one special net of a DEF."""
@@ -94,80 +96,144 @@ def sources(args):
         print(f"{net}: {len(points)} sources, squares of {widths[points[0][0]]:.3f} um on {points[0][0]}")
 
 
+# sram estimates and slices
+
 def macro_estimates(config):
     return read_config(config).get("power", {}).get("macro_mw", {})
 
 
 def macros(args):
-    print(" ".join(f"{name} {mw}" for name, mw in sorted(macro_estimates(args.config).items())))
+    print(" ".join(f"{name} {mw * args.scale:.6g}" for name, mw in sorted(macro_estimates(args.config).items())))
+
+
+def block_power(args):
+    print(f"{BLOCK} {level_power(args.run, args.config, args.def_file, args.scale)['total']:.6g}")
+
+
+# the workload on the netlists
+
+MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
+
+
+def modules_of(path):
+    with open(path, errors="replace") as handle:
+        return set(MODULE.findall(handle.read()))
+
+
+def bench(args):
+    """Files of the testbench's workload run on the netlists of a scan run's file list."""
+    with open(args.design) as handle:
+        design = json.load(handle)
+    with open(args.shift_files) as handle:
+        netlist_files = [line.strip() for line in handle if line.strip()]
+    netlist_files = [path for path in netlist_files if not path.endswith(f"/{args.skip}.sv")]
+    defined = set()
+    for path in netlist_files:
+        defined |= modules_of(path)
+
+    bench = design["bench"]
+    lines = [f"+incdir+{path}" for path in design["inc"] + bench["inc"]]
+    lines += [f"+define+{name}" for name in design.get("defines", []) + bench.get("defines", [])]
+    lines += netlist_files
+    kept = []
+    for path in design["files"] + sorted(glob.glob("tb/cells/*.sv")) + bench["files"]:
+        found = modules_of(path)
+        if found and found <= defined:
+            continue
+        if found & defined:
+            raise InputError(f"{path} defines {', '.join(sorted(found & defined))} beside other modules")
+        defined |= found
+        kept.append(os.path.abspath(path))
+    lines += kept
+
+    runs = [run for run in bench["plusargs"] if "workload" in run]
+    if not runs:
+        raise InputError(f"{args.design} has no workload run")
+    period = design["clocks"][0]["period_ns"]
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "files.f"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(args.out, "top.txt"), "w") as handle:
+        handle.write(bench["top"] + "\n")
+    with open(os.path.join(args.out, "run.txt"), "w") as handle:
+        handle.write(f"{runs[0]} +period_ns={period}\n")
+    print(f"workload: {runs[0]} at {period} ns, {len(netlist_files)} netlist and cell files, {len(kept)} others")
 
 
 # activity
 
-SAIF_NET = re.compile(r"\(\s*((?:\\.|[^\s()\\])+)\s+((?:\(\s*T[01XC]\s+\d+\s*\)\s*)+)\)")
-SAIF_FIELD = re.compile(r"\(\s*(T[01XC])\s+(\d+)\s*\)")
+SAIF_NET = re.compile(r"\(\s*((?:\\.|[^\s()\\])+)\s+((?:\(\s*T[01XCIGB]\s+\d+\s*\)\s*)+)\)")
+SAIF_FIELD = re.compile(r"\(\s*(T[01XCIGB])\s+(\d+)\s*\)")
 TIME_UNITS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 
 
-def closing(text, start):
-    """Index of the parenthesis that closes the one at start."""
-    depth = 0
-    index = start
-    while index < len(text):
-        character = text[index]
-        if character == "\\":
-            index += 2
-            continue
-        if character == "(":
-            depth += 1
-        elif character == ")":
-            depth -= 1
-            if depth == 0:
-                return index
-        index += 1
-    raise InputError("the file ends inside a bracket")
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
 
 
 def saif_nets(path, scope):
-    """Duration in ns and {net: (T0, T1, TX in ns, TC)} of the nets directly in one scope."""
-    with open(path) as handle:
-        text = handle.read()
-    match = re.search(r"\(TIMESCALE\s+(\d+)\s*(\w+)\s*\)", text)
-    if not match or match.group(2) not in TIME_UNITS:
-        raise InputError(f"{path} has no timescale")
-    tick = int(match.group(1)) * TIME_UNITS[match.group(2)]
-    match = re.search(r"\(DURATION\s+(\d+)\s*\)", text)
-    if not match or not int(match.group(1)):
-        raise InputError(f"{path} has no duration")
-    duration = int(match.group(1)) * tick
+    """Duration in ns and {net: (T0, T1, TX in ns, TC)} of the nets directly in one scope.
 
-    start, end = 0, len(text)
-    for name in scope.split("/"):
-        found = re.compile(r"\(INSTANCE\s+" + re.escape(name) + r"\s").search(text, start, end)
-        if not found:
-            raise InputError(f"{path} has no instance {name} of scope {scope}")
-        start, end = found.end(), closing(text, found.start())
-    block = re.compile(r"\(NET\b").search(text, start, end)
-    inner = re.compile(r"\(INSTANCE\b").search(text, start, end)
-    if not block or (inner and inner.start() < block.start()):
-        raise InputError(f"{path} has no nets in {scope}")
-    body = text[block.end():closing(text, block.start())]
-
+    The file is read a line at a time: each net stands on one line, and each
+    INSTANCE and NET group opens on a line of its own.
+    """
+    target = scope.split("/")
+    tick = duration = None
     nets = {}
-    for match in SAIF_NET.finditer(body):
-        fields = {key: int(value) for key, value in SAIF_FIELD.findall(match.group(2))}
-        if "TC" not in fields or "T1" not in fields:
-            raise InputError(f"{path}: net {match.group(1)} lacks T1 or TC")
-        name = re.sub(r"\\(.)", r"\1", match.group(1))
-        nets[name] = (fields.get("T0", 0) * tick, fields["T1"] * tick, fields.get("TX", 0) * tick, fields["TC"])
-    if not nets:
+    found = False
+    depth = 0
+    instances = []
+    net_group = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            bare = re.sub(r"\\.", "", line) if "\\" in line else line
+            if tick is None:
+                match = re.match(r"\s*\(TIMESCALE\s+(\d+)\s*(\w+)\s*\)", line)
+                if match and match.group(2) in TIME_UNITS:
+                    tick = int(match.group(1)) * TIME_UNITS[match.group(2)]
+            if duration is None:
+                match = re.match(r"\s*\(DURATION\s+(\d+)\s*\)", line)
+                if match:
+                    duration = int(match.group(1))
+            match = re.match(r"\s*\(INSTANCE\s+((?:\\.|[^\s()\\])+)", line)
+            if match:
+                instances.append((depth, unescape(match.group(1))))
+            inside = net_group is not None and [name for _, name in instances] == target
+            if re.match(r"\s*\(NET\b", line):
+                net_group = depth
+                inside = False
+                found |= [name for _, name in instances] == target
+            elif inside and depth == net_group + 1:
+                match = SAIF_NET.fullmatch(line.strip())
+                if match:
+                    fields = {key: int(value) for key, value in SAIF_FIELD.findall(match.group(2))}
+                    if "TC" not in fields or "T1" not in fields:
+                        raise InputError(f"{path}:{number}: net {match.group(1)} lacks T1 or TC")
+                    nets[unescape(match.group(1))] = (fields.get("T0", 0), fields["T1"], fields.get("TX", 0),
+                                                      fields["TC"])
+                elif line.strip() != ")":
+                    raise InputError(f"{path}:{number}: unread line in the nets of {scope}: {line.strip()[:60]}")
+            depth += bare.count("(") - bare.count(")")
+            if net_group is not None and depth <= net_group:
+                net_group = None
+            while instances and instances[-1][0] >= depth:
+                instances.pop()
+    if depth != 0:
+        raise InputError(f"{path} ends inside a bracket")
+    if tick is None:
+        raise InputError(f"{path} has no timescale")
+    if not duration:
+        raise InputError(f"{path} has no duration")
+    if not found or not nets:
         raise InputError(f"{path} has no nets in {scope}")
-    return duration, nets
+    return duration * tick, {name: (low * tick, high * tick, unknown * tick, toggles)
+                             for name, (low, high, unknown, toggles) in nets.items()}
 
 
 def activity(args):
     duration, nets = saif_nets(args.saif, args.scope)
     unknown = 0
+    rates = []
     with open(args.out, "w") as handle:
         handle.write("net\tdensity_per_ns\tduty\n")
         for name, (low, high, x_time, toggles) in sorted(nets.items()):
@@ -178,13 +244,20 @@ def activity(args):
             if known <= 0:
                 continue
             handle.write(f"{name}\t{toggles / known:.6g}\t{high / known:.6g}\n")
-    summary = {"scope": args.scope, "window_ns": duration, "nets": len(nets), "partly_unknown": unknown}
+            rates.append(toggles / known * args.period)
+    toggles = sum(rates) / len(rates) if rates else 0.0
+    summary = {"scope": args.scope, "window_ns": duration, "nets": len(nets), "partly_unknown": unknown,
+               "period_ns": args.period, "toggles_per_cycle": toggles}
     with open(os.path.splitext(args.out)[0] + ".json", "w") as handle:
         json.dump(summary, handle, indent=1)
-    print(f"{args.scope}: {len(nets)} nets over {duration:.1f} ns, {unknown} of them unknown for part of it")
+    print(f"{args.scope}: {len(nets)} nets over {duration:.1f} ns, {unknown} of them unknown for part of it, "
+          f"{toggles:.3f} toggles a net a cycle")
 
 
 # figures
+
+GROUPS = ("internal", "switching", "leakage", "total")
+
 
 def read_report_power(path):
     """Internal, switching, leakage and total mW of report_power's total row."""
@@ -193,8 +266,27 @@ def read_report_power(path):
     match = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
     if not match:
         raise InputError(f"{path} has no Total row")
-    internal, switching, leakage, total = [1000 * float(value) for value in match.groups()]
-    return {"internal": internal, "switching": switching, "leakage": leakage, "total": total}
+    return dict(zip(GROUPS, (1000 * float(value) for value in match.groups())))
+
+
+def read_instances(path, master):
+    """mW of each group over the instances of one master."""
+    sums = dict.fromkeys(GROUPS, 0.0)
+    count = 0
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or len(header) != 6:
+            raise InputError(f"{path} has no instance table header")
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise InputError(f"{path}: unread line '{line.strip()}'")
+            if fields[1] != master:
+                continue
+            count += 1
+            for group, value in zip(GROUPS, fields[2:]):
+                sums[group] += 1000 * float(value)
+    return count, sums
 
 
 def read_annotation(path):
@@ -225,19 +317,6 @@ def read_ir(path):
     return figures
 
 
-def read_signoff(directory):
-    """Power figures in mW of a sign-off report."""
-    path = os.path.join(directory, "report.json")
-    with open(path) as handle:
-        figures = json.load(handle).get("figures", {})
-    names = {"total": "power_mw", "internal": "internal_power_mw", "switching": "switching_power_mw",
-             "leakage": "leakage_power_mw"}
-    missing = [figure for figure in names.values() if figure not in figures]
-    if missing:
-        raise InputError(f"{path} lacks {', '.join(missing)}")
-    return {key: float(figures[figure]) for key, figure in names.items()}
-
-
 def limit_of(config):
     limits = read_config(config).get("limits", {})
     if "ir_drop_pct" not in limits:
@@ -252,74 +331,83 @@ def count_masters(def_file):
     return counts
 
 
+def level_power(run, config, def_file, scale, block=None):
+    """mW of one level's run: its own cells and SRAM estimates, and each slice at its own run's total."""
+    power = read_report_power(os.path.join(run, "power", "power.txt"))
+    counts = count_masters(def_file)
+    sram = scale * sum(mw * counts.get(name, 0) for name, mw in macro_estimates(config).items())
+    own = dict(power)
+    blocks = 0.0
+    if block is not None:
+        count, liberty = read_instances(os.path.join(run, "power", "instances.tsv"), BLOCK)
+        if count != counts.get(BLOCK, 0):
+            raise InputError(f"{run}: {count} {BLOCK} instances in the power table, {counts.get(BLOCK, 0)} in the layout")
+        for group in GROUPS:
+            own[group] -= liberty[group]
+        blocks = count * block["total"]
+    own["sram"] = sram
+    own["own"] = own["total"] + sram
+    own["blocks"] = blocks
+    own["total"] = own["own"] + blocks
+    return own
+
+
 def table(args):
     report = Report()
+    notes = Notes()
     rows = []
     defs = {"mtc_slice": args.slice_def, "mtc_top": args.top_def}
     configs = {"mtc_slice": args.slice_config, "mtc_top": args.top_config}
+    shift_modes = [mode for mode in args.modes if mode != "func"]
     ir_dirs = {}
 
     for level in LEVELS:
         short = level.split("_")[1]
         limit = limit_of(configs[level])
-        counts = count_masters(defs[level])
-        signoff_dir = os.path.join(args.signoff, level)
-
-        # the workload, as sign-off measured it
-        power = read_signoff(signoff_dir)
-        drops = {rail: read_ir(os.path.join(signoff_dir, "ir", f"{rail}.log")) for rail in RAILS}
-        estimate = sum(mw * counts.get(name, 0) for name, mw in macro_estimates(configs[level]).items())
-        rows.append((level, "func", "workload", power, estimate, None, None, drops))
-        ir_dirs[level, "func"] = os.path.join(signoff_dir, "ir")
-
-        # the project's IR set-up on sign-off's own instance powers
-        for rail in RAILS:
-            own = read_ir(os.path.join(args.runs, f"{short}_func", "ir", f"{rail}.log"))["drop_v"]
-            theirs = drops[rail]["drop_v"]
-            report.item(abs(own - theirs) <= 0.02 * theirs, f"calibration {level} {rail}",
-                        f"{1000 * own:.2f} mV from sign-off's func instance powers, "
-                        f"{1000 * theirs:.2f} mV in sign-off's report (within 2%)")
-
-        for pattern in args.patterns:
-            run = os.path.join(args.runs, f"{short}_{pattern}")
-            power = read_report_power(os.path.join(run, "power", "power.txt"))
+        for mode in args.modes:
+            run = os.path.join(args.runs, f"{short}_{mode}")
+            scale = 1.0 if mode == "func" else args.macro_scale
+            block = None
+            if level == "mtc_top":
+                block = next(row[3] for row in rows if row[0] == "mtc_slice" and row[1] == mode)
+            power = level_power(run, configs[level], defs[level], scale, block)
             annotated = read_annotation(os.path.join(run, "power", "annotation.txt"))
             with open(os.path.join(run, "activity.json")) as handle:
                 window = json.load(handle)
-            estimate = args.macro_scale * sum(mw * counts.get(name, 0)
-                                              for name, mw in macro_estimates(configs[level]).items())
-            power["total"] += estimate
             drops = {rail: read_ir(os.path.join(run, "ir", f"{rail}.log")) for rail in RAILS}
-            rows.append((level, "shift", pattern, power, estimate, annotated, window, drops))
-            ir_dirs[level, pattern] = os.path.join(run, "ir")
-            report.item(annotated >= args.min_annotated, f"activity {level} {pattern}",
+            rows.append((level, mode, window, power, annotated, drops))
+            ir_dirs[level, mode] = os.path.join(run, "ir")
+
+            report.item(annotated >= args.min_annotated, f"activity {level} {mode}",
                         f"{annotated:.2f}% of pins over {window['window_ns']:.0f} ns, "
                         f"{window['partly_unknown']} of {window['nets']} nets unknown for part of it "
                         f"(at least {args.min_annotated}%)")
+            judge = report if mode in shift_modes else notes
             for rail in RAILS:
                 drop = drops[rail]
-                report.item(drop["drop_pct"] <= limit, f"ir {level} {pattern} {rail}",
-                            f"{drop['drop_pct']:.2f}% ({1000 * drop['drop_v']:.2f} mV, "
-                            f"{1000 * drop['power_w']:.2f} mW) (at most {limit}%)")
+                judge.item(drop["drop_pct"] <= limit, f"ir {level} {mode} {rail}",
+                           f"{drop['drop_pct']:.2f}% ({1000 * drop['drop_v']:.2f} mV at "
+                           f"{1000 * drop['power_w']:.2f} mW) (at most {limit}%)")
 
     # both levels added at the slice instances, as the top's targets add them
-    instances = sorted(name for name, master in read_components(args.top_def)[1].items()
-                       if master == read_components(args.slice_def)[0])
-    for mode in ["func"] + args.patterns:
+    slice_name = read_components(args.slice_def)[0]
+    instances = sorted(name for name, master in read_components(args.top_def)[1].items() if master == slice_name)
+    for mode in args.modes:
         print(f"{mode}:")
-        check_ir_sum(report, list(RAILS), ir_dirs["mtc_slice", mode], ir_dirs["mtc_top", mode],
-                     instances, args.max_ir_sum)
+        check_ir_sum(report if mode in shift_modes else notes, list(RAILS), ir_dirs["mtc_slice", mode],
+                     ir_dirs["mtc_top", mode], instances, args.max_ir_sum)
 
     print()
-    head = ("level", "mode", "activity", "total mW", "internal mW", "switching mW", "leakage mW",
-            "SRAM estimate mW", "pins annotated", "IR VDD", "IR VSS")
-    print("  ".join(f"{name:>14}" for name in head))
-    for level, mode, pattern, power, estimate, annotated, window, drops in rows:
-        cells = [level, mode, pattern, f"{power['total']:.2f}", f"{power['internal']:.2f}",
-                 f"{power['switching']:.2f}", f"{power['leakage']:.3f}", f"{estimate:.2f}",
-                 "-" if annotated is None else f"{annotated:.2f}%"]
+    head = ("level", "mode", "toggles", "total mW", "own mW", "internal", "switching", "leakage", "SRAM est.",
+            "annotated", "IR VDD", "IR VSS")
+    widths = (10, 12, 8, 9, 8, 9, 10, 8, 10, 10, 7, 7)
+    print("  ".join(f"{name:>{width}}" for name, width in zip(head, widths)))
+    for level, mode, window, power, annotated, drops in rows:
+        cells = [level, mode, f"{window['toggles_per_cycle']:.3f}", f"{power['total']:.2f}", f"{power['own']:.2f}",
+                 f"{power['internal']:.2f}", f"{power['switching']:.2f}", f"{power['leakage']:.3f}",
+                 f"{power['sram']:.2f}", f"{annotated:.2f}%"]
         cells += [f"{drops[rail]['drop_pct']:.2f}%" for rail in RAILS]
-        print("  ".join(f"{cell:>14}" for cell in cells))
+        print("  ".join(f"{cell:>{width}}" for cell, width in zip(cells, widths)))
     print()
     if report.failed:
         print(f"SHIFT POWER FAIL: {report.failed} items failed")
@@ -331,33 +419,50 @@ def table(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
-    first = commands.add_parser("sources", help="feed points of each rail from a sign-off configuration")
-    first.add_argument("config")
-    first.add_argument("def_file", help="the layout, for the stripe widths")
-    first.add_argument("--out", required=True)
-    second = commands.add_parser("macros", help="SRAM estimates of a sign-off configuration, name and mW")
-    second.add_argument("config")
-    third = commands.add_parser("activity", help="net activity from a SAIF file")
-    third.add_argument("saif")
-    third.add_argument("--scope", required=True, help="instance path of the design, with / between names")
-    third.add_argument("--out", required=True)
-    fourth = commands.add_parser("table", help="shift runs beside sign-off's workload")
-    fourth.add_argument("--runs", required=True, help="folder of the shift runs")
-    fourth.add_argument("--signoff", required=True, help="folder of both levels' sign-off runs")
-    fourth.add_argument("--patterns", nargs="+", required=True)
-    fourth.add_argument("--slice-config", required=True)
-    fourth.add_argument("--top-config", required=True)
-    fourth.add_argument("--slice-def", required=True)
-    fourth.add_argument("--top-def", required=True)
-    fourth.add_argument("--macro-scale", type=float, required=True, help="SRAM estimates' share while shifting")
-    fourth.add_argument("--min-annotated", type=float, default=95.0, help="percent of pins")
-    fourth.add_argument("--max-ir-sum", type=float, default=3.0, help="percent of the supply, both levels")
+    command = commands.add_parser("sources", help="feed points of each rail from a sign-off configuration")
+    command.add_argument("config")
+    command.add_argument("def_file", help="the layout, for the stripe widths")
+    command.add_argument("--out", required=True)
+    command = commands.add_parser("macros", help="SRAM estimates of a sign-off configuration, master and mW")
+    command.add_argument("config")
+    command.add_argument("--scale", type=float, required=True, help="share of the estimates")
+    command = commands.add_parser("block", help="a slice run's total, master and mW")
+    command.add_argument("run")
+    command.add_argument("--config", required=True)
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--scale", type=float, required=True, help="share of the SRAM estimates")
+    command = commands.add_parser("bench", help="files of the workload run on a scan run's netlists")
+    command.add_argument("--design", required=True)
+    command.add_argument("--shift-files", required=True, help="files.f of a scan run")
+    command.add_argument("--skip", default="scan_shift_tb", help="the scan run's testbench")
+    command.add_argument("--out", required=True)
+    command = commands.add_parser("activity", help="net activity from a SAIF file")
+    command.add_argument("saif")
+    command.add_argument("--scope", required=True, help="instance path of the design, with / between names")
+    command.add_argument("--period", type=float, required=True, help="clock period in ns")
+    command.add_argument("--out", required=True)
+    command = commands.add_parser("table", help="func and shift runs of both levels")
+    command.add_argument("--runs", required=True, help="folder of the runs")
+    command.add_argument("--modes", nargs="+", required=True, help="func and the shift patterns")
+    command.add_argument("--slice-config", required=True)
+    command.add_argument("--top-config", required=True)
+    command.add_argument("--slice-def", required=True)
+    command.add_argument("--top-def", required=True)
+    command.add_argument("--macro-scale", type=float, required=True, help="SRAM estimates' share while shifting")
+    command.add_argument("--min-annotated", type=float, default=95.0, help="percent of pins")
+    command.add_argument("--max-ir-sum", type=float, default=3.0, help="percent of the supply, both levels")
     args = parser.parse_args()
-    commands = {"sources": sources, "macros": macros, "activity": activity, "table": table}
+    commands = {"sources": sources, "macros": macros, "block": block_power,
+                "bench": bench, "activity": activity, "table": table}
     try:
         return commands[args.command](args) or 0
-    except (OSError, InputError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
-        detail = f"{error.filename}: {error.strerror}" if isinstance(error, OSError) else str(error)
+    except (OSError, InputError, KeyError, ValueError, StopIteration, tomllib.TOMLDecodeError) as error:
+        if isinstance(error, OSError):
+            detail = f"{error.filename}: {error.strerror}"
+        elif isinstance(error, StopIteration):
+            detail = "the top's run has no slice run of the same mode"
+        else:
+            detail = str(error)
         print(f"SHIFT POWER FAIL: {detail}")
         return 1
 

@@ -48,7 +48,11 @@ set nets [dict create]
 set stream [open $activity]
 gets $stream header
 while {[gets $stream line] >= 0} {
-  lassign [split $line \t] name density duty
+  set fields [split $line \t]
+  lassign $fields name density duty
+  if {[llength $fields] != 3 || ![string is double -strict $density] || ![string is double -strict $duty]} {
+    power_fail "$activity: unread line '$line'"
+  }
   dict set nets $name [list $density $duty]
 }
 close $stream

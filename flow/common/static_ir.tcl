@@ -11,7 +11,7 @@ set lefs [flow_env IR_LEFS]
 set instances [flow_env IR_INSTANCES]
 set sources [flow_env IR_SOURCES]
 set macro_mw [flow_env IR_MACRO_MW]
-set macro_scale [flow_env IR_MACRO_SCALE 1.0]
+set block_mw [flow_env IR_BLOCK_MW]
 set supply [flow_env IR_SUPPLY 0.7]
 set rails [flow_env IR_RAILS {VDD VSS}]
 
@@ -74,18 +74,30 @@ if {![dict size $watts]} {
   ir_fail "$instances holds no instance"
 }
 
-# SRAM estimates, scaled from at-speed to the mode's clock
+# SRAM estimates on top of their Liberty power
 set estimate 0.0
 foreach {master mw} $macro_mw {
   foreach name [expr {[dict exists $masters $master] ? [dict get $masters $master] : {}}] {
     if {![dict exists $watts $name]} {
       ir_fail "no power for $name"
     }
-    dict set watts $name [expr {[dict get $watts $name] + $mw * 1e-3 * $macro_scale}]
-    set estimate [expr {$estimate + $mw * 1e-3 * $macro_scale}]
+    dict set watts $name [expr {[dict get $watts $name] + $mw * 1e-3}]
+    set estimate [expr {$estimate + $mw * 1e-3}]
   }
 }
 puts [format "sram estimate: %.6f W" $estimate]
+
+# A slice's timing view carries no power of its cells, so each slice
+# instance takes the whole of the slice's own run in the same mode.
+foreach {master mw} $block_mw {
+  if {![dict exists $masters $master]} {
+    ir_fail "the layout has no instance of $master"
+  }
+  foreach name [dict get $masters $master] {
+    dict set watts $name [expr {$mw * 1e-3}]
+  }
+  puts [format "%s: %d instances at %.6f W" $master [llength [dict get $masters $master]] [expr {$mw * 1e-3}]]
+}
 
 set total 0.0
 dict for {name power} $watts {

@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-"""Write hand-made shift power runs that the table must reject.
+"""Write hand-made power runs of both levels that the shift power table must reject.
 
-Both levels get a sign-off folder, a func run and two shift runs of a few
-instances each. In the run named random the slice's VSS drop is 1.3%, over
-the slice's limit, and in the run named truncated the top's VDD report has
-lost its percentage line.
+In the shift run named random the slice's VSS drop is 1.3%, over the slice's
+limit, and in the one named truncated the top's VDD report has lost its
+percentage line. In cut.saif a net has lost its toggle count.
 """
 
 import json
@@ -80,30 +79,50 @@ def ir_folder(folder, level, watts, drops, truncated=()):
         write(f"{folder}/{rail}.voltage.csv", voltages(rail, level, drop))
 
 
-for level, design, width, height in (("slice", "mtc_slice", 158000, 175000), ("top", "mtc_top", 548000, 795000)):
+for level, design, width, height in (("slice", "mtc_slice", 128000, 220000), ("top", "mtc_top", 488000, 959840)):
     components = "\n".join(f"    - {line} ;" for line in COMPONENTS[level])
     write(f"{level}.def", DEF.format(design=design, width=width, height=height, components=components))
 
-# sign-off's workload, and the same powers through the project's IR set-up
-for level, watts, drops in (("slice", 0.1179, (0.0051, 0.0052)), ("top", 0.1977, (0.0388, 0.0495))):
-    figures = {"power_mw": 1000 * watts, "internal_power_mw": 500 * watts,
-               "switching_power_mw": 480 * watts, "leakage_power_mw": 20 * watts}
-    write(f"signoff/mtc_{level}/report.json", json.dumps({"figures": figures}, indent=1) + "\n")
-    ir_folder(f"signoff/mtc_{level}/ir", level, watts, drops)
-    ir_folder(f"{level}_func/ir", level, watts, drops)
+# the runs, func at the workload's power and two shift patterns
+RUNS = {"func": {"slice": (0.1179, (0.0051, 0.0052)), "top": (0.1977, (0.0388, 0.0495))},
+        "random": {"slice": (0.0129, (0.0040, 0.0091)), "top": (0.0139, (0.0020, 0.0025))},
+        "truncated": {"slice": (0.0129, (0.0040, 0.0051)), "top": (0.0139, (0.0020, 0.0025))}}
 
-# the shift runs
-for pattern in ("random", "truncated"):
-    for level, watts, drops in (("slice", 0.0129, (0.0040, 0.0091)), ("top", 0.0139, (0.0020, 0.0025))):
-        run = f"{level}_{pattern}"
+for mode, levels in RUNS.items():
+    for level, (watts, drops) in levels.items():
+        run = f"{level}_{mode}"
         write(f"{run}/power/power.txt", "\n".join([
             "Group                    Internal    Switching      Leakage        Total",
             "                            Power        Power        Power        Power (Watts)",
             "-" * 72,
             f"Total                {0.6 * watts:.6e} {0.25 * watts:.6e} {0.15 * watts:.6e} {watts:.6e} 100.0%",
         ]) + "\n")
+        rows = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
+        for line in COMPONENTS[level]:
+            name, master = line.split()[:2]
+            rows.append(f"{name.replace(chr(92), '')}\t{master}\t0.0\t0.0\t1e-06\t1e-06")
+        write(f"{run}/power/instances.tsv", "\n".join(rows) + "\n")
         write(f"{run}/power/annotation.txt", "input       212277\nunannotated   803\n")
-        window = {"scope": "scan_shift_tb/dut", "window_ns": 9980.0, "nets": 48515, "partly_unknown": 2907}
+        window = {"scope": "scan_shift_tb/dut", "window_ns": 9980.0, "nets": 48515, "partly_unknown": 2907,
+                  "period_ns": 10.0, "toggles_per_cycle": 0.4}
         write(f"{run}/activity.json", json.dumps(window, indent=1) + "\n")
-        truncated = ("VDD",) if pattern == "truncated" and level == "top" else ()
+        truncated = ("VDD",) if mode == "truncated" and level == "top" else ()
         ir_folder(f"{run}/ir", level, watts, drops, truncated)
+
+# a SAIF file whose second net has lost its toggle count
+write("cut.saif", """(SAIFILE
+(SAIFVERSION "2.0")
+(DIRECTION "backward")
+(TIMESCALE 1 ps)
+(DURATION 1000000)
+(INSTANCE scan_shift_tb
+(INSTANCE dut
+(NET
+(scan_en (T0 0) (T1 1000000) (TX 0) (TC 0))
+(tag_flop_q (T0 500000) (T1 500000) (TX 0)
+(compare_out (T0 600000) (T1 400000) (TX 0) (TC 40))
+)
+)
+)
+)
+""")
