@@ -29,6 +29,12 @@ scan_shift = $(SCAN_PREPARE) $(foreach netlist,$(2),--netlist $(netlist)) --out 
 SCAN_ACTIVITY = --activity $(1)/activity.saif --activity-scope $$(cat $(1)/top.txt).dut \
   --activity-from $$(cat $(1)/steady.txt)
 
+# one testbench run on netlists that writes the activity of its design under
+# test as SAIF over the whole run: (folder with files.f, top.txt and run.txt,
+# SAIF file, seed)
+workload_activity = timeout $(SCAN_TIMEOUT) $(SCAN_SIM) -f $(1)/files.f --top $$(cat $(1)/top.txt) --seed $(3) \
+  $$(cat $(1)/run.txt) --activity $(2) --activity-scope $$(cat $(1)/top.txt).dut > $(1)/sim.log 2>&1
+
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-bad
 
 scan-shift: scan-shift-slice scan-shift-top
