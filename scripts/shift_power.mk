@@ -95,9 +95,7 @@ $(SHIFT_POWER_OUT)/$(1)_func/sim/activity.saif: $(SHIFT_POWER_OUT)/$(1).key $(SH
 	@{ $(SCAN_PREPARE) $(foreach netlist,$(SHIFT_POWER_NETLISTS_$(1)),--netlist $(netlist)) --out $$(@D)/cells \
 	  && $(PYTHON) scripts/shift_power.py bench --design $(SHIFT_POWER_DESIGN) --shift-files $$(@D)/cells/files.f \
 	    --out $$(@D) \
-	  && timeout $(SCAN_TIMEOUT) $(SCAN_SIM) -f $$(@D)/files.f --top $$$$(cat $$(@D)/top.txt) \
-	    --seed $(SHIFT_POWER_SEED) $$$$(cat $$(@D)/run.txt) --activity $$@ --activity-scope $$$$(cat $$(@D)/top.txt).dut \
-	    > $$(@D)/sim.log 2>&1; } > $$(@D)/prepare.log 2>&1 \
+	  && $$(call workload_activity,$$(@D),$$@,$(SHIFT_POWER_SEED)); } > $$(@D)/prepare.log 2>&1 \
 	  || { tail -20 $$(@D)/prepare.log $$(@D)/sim.log; rm -f $$@; exit 1; }
 	@grep -q '^BENCH PASS' $$(@D)/sim.log || { tail -20 $$(@D)/sim.log; echo "shift power: the workload failed"; \
 	  rm -f $$@; exit 1; }
