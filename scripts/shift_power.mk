@@ -124,11 +124,13 @@ $(SHIFT_POWER_OUT)/$(1)_$(2)/ir/VSS.log: $(SHIFT_POWER_OUT)/$(1)_$(2)/power/inst
   $(SHIFT_POWER_OUT)/$(1)/sources/VDD.sources flow/common/static_ir.tcl $(if $(4),$(4)/power/instances.tsv)
 	@mkdir -p $$(@D)
 	@echo "shift power: $(1) $(2), static drop"
-	@macros="$$$$($(PYTHON) scripts/shift_power.py macros $(SHIFT_POWER_CONFIG_$(1)) --scale $(3) \
-	  $(if $(4),--block-run $(4) --block-config $(SHIFT_POWER_CONFIG_slice) --block-def $(SHIFT_POWER_DEF_slice)))" \
+	@macros="$$$$($(PYTHON) scripts/shift_power.py macros $(SHIFT_POWER_CONFIG_$(1)) --scale $(3))" \
 	  || { echo "$$$$macros"; exit 1; }; \
+	blocks="$(if $(4),$$$$($(PYTHON) scripts/shift_power.py block $(4) --config $(SHIFT_POWER_CONFIG_slice) \
+	  --def $(SHIFT_POWER_DEF_slice) --scale $(3)))" || { echo "$$$$blocks"; exit 1; }; \
 	IR_OUT=$$(@D) IR_DEF=$(SHIFT_POWER_DEF_$(1)) IR_LEFS="$(SHIFT_POWER_LEFS_$(1))" IR_INSTANCES=$$< \
-	  IR_SOURCES=$(SHIFT_POWER_OUT)/$(1)/sources IR_MACRO_MW="$$$$macros" \
+	  IR_MACRO_MW="$$$$macros" IR_BLOCK_MW="$$$$blocks" \
+	  IR_SOURCES=$(SHIFT_POWER_OUT)/$(1)/sources \
 	  $(SHIFT_POWER_CMD) flow/common/static_ir.tcl > $$(@D)/ir.log 2>&1 \
 	  || { tail -20 $$(@D)/ir.log; rm -f $$@; exit 1; }
 endef
@@ -139,6 +141,11 @@ $(foreach level,slice top,$(eval $(call shift_power_func,$(level))))
 $(foreach level,slice top,$(foreach pattern,$(SHIFT_POWER_PATTERNS),$(eval $(call shift_power_shift,$(level),$(pattern)))))
 $(foreach mode,$(SHIFT_POWER_MODES),$(eval $(call shift_power_run,slice,$(mode),$(if $(filter func,$(mode)),1.0,$(SHIFT_POWER_MACRO_SCALE)))))
 $(foreach mode,$(SHIFT_POWER_MODES),$(eval $(call shift_power_run,top,$(mode),$(if $(filter func,$(mode)),1.0,$(SHIFT_POWER_MACRO_SCALE)),$(SHIFT_POWER_OUT)/slice_$(mode))))
+
+# The top's drop takes about 8 GB a session, so its sessions run one at a time.
+shift_power_top_ir = $(foreach mode,$(SHIFT_POWER_MODES),$(SHIFT_POWER_OUT)/top_$(mode)/ir/VSS.log)
+$(foreach index,$(wordlist 2,$(words $(shift_power_top_ir)),$(shell seq 1 $(words $(shift_power_top_ir)))),\
+  $(eval $(word $(index),$(shift_power_top_ir)): | $(word $(shell expr $(index) - 1),$(shift_power_top_ir))))
 
 # the table, removed when an item fails so that make does not take it as done
 SHIFT_POWER_TABLE_CMD = $(PYTHON) scripts/shift_power.py table --modes $(SHIFT_POWER_MODES) \
