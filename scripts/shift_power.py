@@ -47,12 +47,14 @@ def read_config(path):
 
 # feed points
 
-def stripe_widths(path, net):
-    """{layer: widest stripe in um} of one special net of a DEF."""
-    widths = {}
+def stripes(path, net):
+    """[(layer, width, x0, y0, x1, y1)] in um of the stripes of one special net of a DEF."""
+    found = []
     units = None
     inside = False
     current = None
+    shape = re.compile(r"(\w+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*"
+                       r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
     with open(path) as handle:
         for line in handle:
             if units is None:
@@ -72,28 +74,57 @@ def stripe_widths(path, net):
                 current = match.group(1)
             if current != net:
                 continue
-            for layer, width in re.findall(r"(\w+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE", line):
-                widths[layer] = max(widths.get(layer, 0.0), int(width) / units)
+            for layer, width, x0, y0, x1, y1 in shape.findall(line):
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                found.append((layer, int(width) / units, *(int(value) / units for value in (x0, y0, x1, y1))))
     if units is None:
         raise InputError(f"{path} gives no units")
-    return widths
+    return found
+
+
+def on_stripe(layer, x, y, shapes):
+    for shape_layer, width, x0, y0, x1, y1 in shapes:
+        half = width / 2
+        if (shape_layer == layer and min(x0, x1) - half <= x <= max(x0, x1) + half
+                and min(y0, y1) - half <= y <= max(y0, y1) + half):
+            return True
+    return False
 
 
 def sources(args):
+    """Feed points that lie on their net's stripes, each a square of the stripe's width.
+
+    A point off every stripe of its net feeds nothing in the layout, so it is
+    left out and counted in the output and in off_stripes.txt.
+    """
     feeds = read_config(args.config).get("power", {}).get("sources", {})
     if not feeds:
         raise InputError(f"{args.config} gives no [power] sources")
     os.makedirs(args.out, exist_ok=True)
+    off = []
     for net, points in sorted(feeds.items()):
-        widths = stripe_widths(args.def_file, net)
+        shapes = stripes(args.def_file, net)
+        widths = {}
+        for layer, width, *_ in shapes:
+            widths[layer] = max(widths.get(layer, 0.0), width)
         lines = []
         for layer, x, y in points:
             if layer not in widths:
                 raise InputError(f"{args.def_file} has no {net} stripe on {layer}")
+            if not on_stripe(layer, x, y, shapes):
+                off.append(f"{net} {layer} {x:.3f} {y:.3f}")
+                continue
             lines.append(f"{layer},{x:.3f},{y:.3f},{widths[layer]:.3f}")
+        if not lines:
+            raise InputError(f"no {net} source of {args.config} lies on a {net} stripe of {args.def_file}")
         with open(os.path.join(args.out, f"{net}.sources"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
-        print(f"{net}: {len(points)} sources, squares of {widths[points[0][0]]:.3f} um on {points[0][0]}")
+        left = len(points) - len(lines)
+        print(f"{net}: {len(lines)} of {len(points)} sources on its stripes, squares of "
+              f"{widths[points[0][0]]:.3f} um on {points[0][0]}" + (f", {left} off them left out" if left else ""))
+    with open(os.path.join(args.out, "off_stripes.txt"), "w") as handle:
+        handle.write("".join(line + "\n" for line in off))
 
 
 # sram estimates and slices
@@ -364,6 +395,13 @@ def table(args):
     for level in LEVELS:
         short = level.split("_")[1]
         limit = limit_of(configs[level])
+        with open(os.path.join(args.runs, short, "sources", "off_stripes.txt")) as handle:
+            off = [line.split() for line in handle if line.strip()]
+        for net in RAILS:
+            points = [point for point in off if point[0] == net]
+            if points:
+                notes.item(False, f"sources {level} {net}", f"{len(points)} feed points off every {net} stripe left "
+                           f"out, such as {' '.join(points[0][1:])}")
         for mode in args.modes:
             run = os.path.join(args.runs, f"{short}_{mode}")
             scale = 1.0 if mode == "func" else args.macro_scale

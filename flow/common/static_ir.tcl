@@ -29,9 +29,8 @@ foreach rail $rails {
   file delete -force [file join $out $rail.log] [file join $out $rail.voltage.csv]
 }
 
-# Layout alone, without the cell libraries: with them loaded the solver put
-# the slice's func drop at 16% against 0.73% without, from the same instance
-# powers.
+# The cell libraries are left out, because with them loaded the solver gave
+# many times the drop from the same instance powers.
 foreach lef $lefs {
   read_lef $lef
 }

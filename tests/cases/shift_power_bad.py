@@ -79,6 +79,9 @@ def ir_folder(folder, level, watts, drops, truncated=()):
         write(f"{folder}/{rail}.voltage.csv", voltages(rail, level, drop))
 
 
+for level in ("slice", "top"):
+    write(f"{level}/sources/off_stripes.txt", "")
+
 for level, design, width, height in (("slice", "mtc_slice", 128000, 220000), ("top", "mtc_top", 488000, 959840)):
     components = "\n".join(f"    - {line} ;" for line in COMPONENTS[level])
     write(f"{level}.def", DEF.format(design=design, width=width, height=height, components=components))
