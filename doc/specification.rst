@@ -462,7 +462,122 @@ never end on a synchronizer's first stage. ``clk_csr`` flops have a chain of
 their own. Each slice has eight chains on its inner edge, and the spine has
 eight core chains and one ``clk_csr`` chain, all on the ``scan_`` ports at the
 bottom edge. ``scan_mode`` takes both resets straight from their ports, so that
-they are controllable in test. The shift mode is timed at 100 MHz.
+they are controllable in test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 32 14 16
+
+   * - chains
+     - count
+     - flops on each
+     - flops
+     - clock
+   * - each slice
+     - 8
+     - 1,807 (seven), 1,808 (one)
+     - 14,457
+     - ``clk_core``
+   * - spine, core
+     - 8
+     - 1,965 (six), 1,966 (two)
+     - 15,722
+     - ``clk_core``
+   * - spine, register port
+     - 1
+     - 50
+     - 50
+     - ``clk_csr``
+   * - block
+     - 73
+     - at most 1,966
+     - 131,428
+     -
+
+Both clocks shift at 100 MHz, and the shift mode is timed at that frequency.
+Loading a pattern takes as many shift cycles as the longest chain has flops,
+19.66 us for 1,966.
+
+While shifting, every clock gate is open, so every flop is clocked on every
+shift edge, and each scan cell whose bit differs from the one ahead of it
+toggles with its fan-out. Test power is commonly two to three times the
+functional power, and it grows with the number of transitions that the
+patterns make in the chains (Test Data Compression for Low-Power Testing,
+sections I and II.1). A pattern whose don't-care bits are filled at random
+changes about half of the scan cells on each shift edge. Low-power fill
+repeats the last specified bit into the don't-care bits after it, which cut
+the weighted transition count by 78.78% to 94.88% on that paper's benchmark
+circuits (section III, and section IV, table 2).
+
+The shift mode's power and static IR drop are taken at the activity of the
+scan shift simulation, in which every chain shifts a pseudo-random pattern at
+100 MHz (random fill), and again with alternating bits, one transition of
+every scan cell on every shift edge, which bounds any fill. The functional
+figures are at the activity of the testbench's sustained workload. Both use
+the final layouts, their own extraction and the typical corner at 0.70 V, and
+each slice instance of the top carries its own run's power. The SRAM estimates
+of the Power section count at 100 MHz over 1.50 GHz while shifting (2.8 mW a
+slice). The limits of the Power section hold in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 12 12 12
+
+   * - level
+     - activity
+     - toggles a net a cycle
+     - power (mW)
+     - VDD drop
+     - VSS drop
+   * - ``mtc_slice``
+     - func, workload
+     - 0.120
+     - 116.8
+     - 0.92%
+     - 0.91%
+   * - ``mtc_slice``
+     - shift, random fill
+     - 0.450
+     - 13.2
+     - 0.08%
+     - 0.08%
+   * - ``mtc_slice``
+     - shift, alternating bits
+     - 0.666
+     - 15.2
+     - 0.08%
+     - 0.08%
+   * - ``mtc_top``, eight slices
+     - func, workload
+     - 0.259
+     - 1,111.9
+     - 6.04%
+     - 7.08%
+   * - ``mtc_top``, eight slices
+     - shift, random fill
+     - 0.474
+     - 126.3
+     - 0.69%
+     - 0.72%
+   * - ``mtc_top``, eight slices
+     - shift, alternating bits
+     - 0.880
+     - 157.2
+     - 0.79%
+     - 0.87%
+
+The top's toggles are those of the spine's own nets. With random fill both
+levels draw about a ninth of their functional power while shifting at
+100 MHz (126 mW against 1,112 mW for the block), so the shift mode's drop
+stays far inside the limits, while the top's functional drop is over its
+2.0%. A shift cycle, however, takes 1.7 times the energy of a functional
+cycle, and about 2 times with alternating bits, because every flop is clocked
+and about half of them toggle. That is close to the two to three times that
+the paper gives for test against normal operation. Shifting at the core clock
+would therefore draw about 1.7 times the functional power, so the shift clock
+stays at 100 MHz. Low-power fill lowers the toggling share (the switching
+power and the flops' data power), not the clock's. The figures are those of
+the run of f5bb692 on 2026-12-23, on the final layouts of that day.
 
 Size
 ----
