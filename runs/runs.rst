@@ -252,6 +252,28 @@ used. A dash means the run did not reach that figure.
      - 14,344
      - 435,660
      - -
+   * - scan-shift-power, 2026-12-23
+     - f5bb692
+     - slice
+     - final, power and drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - scan-shift-power, 2026-12-23
+     - f5bb692
+     - top
+     - final, power and drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
@@ -278,7 +300,8 @@ Records
   insertion and boundary slack.
 - ``scan-shift.rst``: the scan shift of every chain at both levels.
 - ``scan-shift-power.rst``: power and static IR drop of both levels while
-  shifting, against the functional workload.
+  shifting, against the functional workload, and the layouts and commits of
+  each figure.
 - ``top-fixes.rst``: gate-level runs, the reset crossing, supply bumps, the
   SLVT swap and the rebuilt top with its whole sign-off run.
 - ``signoff/``: excerpts of the whole sign-off runs of both levels.
