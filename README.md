@@ -63,6 +63,7 @@ from that commit.
 | static IR drop, slice | at most 1.0% | 0.74% VSS, 0.73% VDD | slice sign-off, 58e8b5e |
 | static IR drop, top | at most 2% | 5.54% VDD, 7.08% VSS (open) | top sign-off, 5f0a875 |
 | static IR drop, slice and top added | at most 3% | 0.87% VDD and 0.93% VSS at the slice instances (the top's share there 0.14% and 0.18%) | `make top-scripts`, 5f0a875 |
+| static IR drop while shifting, random fill | the limits above | slice 0.08% VDD and VSS, top 0.69% VDD and 0.72% VSS | `make shift-power`, f5bb692 |
 | slice utilization | 62% | 63.3% | `make slice-scripts`, 58e8b5e |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | CI of 5f0a875 |
 | mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% at both levels | CI of 5f0a875 |
@@ -97,6 +98,11 @@ Open, each with its figure in `signoff/pending`:
   their load limit on the same nets.
 - Top IR drop: 5.54% on VDD and 7.08% on VSS against 2%, at the spine's
   edges and ends, with bumps every 40 um along each M9 strap.
+- Top supply: on the layout of 2026-12-23 07:33 the bottom row of VSS bumps
+  (y 4 to 16 um, 36 of 864 feed points) lies below the VSS M9 straps, which
+  start at y 23.47 um. The project's own `func` drop of that layout was 6.04%
+  on VDD and 7.08% on VSS, with those points left out
+  (`runs/scan-shift-power.rst`).
 - The return arbiter grants a second return to one port three cycles after the
   first, not in the next cycle.
 - The outline ratio (1.45, because the spine is 210 um wide) and the slice count
@@ -139,8 +145,8 @@ four-slice throughput script, builds both levels to GDS on eight threads (the
 top's detailed route ends after eight rounds and its ECO stage swaps SLVT
 cells with setup to spare for LVT), proves both routed netlists
 equal to the RTL, runs the early sign-off of both placed layouts, the
-floorplan, scan-shift and target scripts and the flat timing table's clock
-limits with their bad inputs, and the flow
+floorplan, scan-shift and target scripts, the flat timing table's clock
+limits and the shift power table with their bad inputs, and the flow
 gate of both routed levels, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal placement or macro, an unconnected
 supply, an unrouted net, and a router marker or negative slack that
