@@ -318,6 +318,28 @@ used. A dash means the run did not reach that figure.
      - 0
      - 468,402
      - 153,692
+   * - scan-shift-power, 2026-12-23
+     - f5bb692
+     - slice
+     - final, power and drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - scan-shift-power, 2026-12-23
+     - f5bb692
+     - top
+     - final, power and drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
@@ -343,6 +365,9 @@ Records
 - ``flat-timing.rst``: flat timing of the top with its slices, per-instance
   insertion and boundary slack.
 - ``scan-shift.rst``: the scan shift of every chain at both levels.
+- ``scan-shift-power.rst``: power and static IR drop of both levels while
+  shifting, against the functional workload, and the layouts and commits of
+  each figure.
 - ``top-fixes.rst``: gate-level runs, the reset crossing, supply bumps, the
   SLVT swap and the rebuilt top with its whole sign-off run.
 - ``tall-outline.rst``: the 128 x 220 um slice and 488 x 959.84 um top, the

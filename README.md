@@ -9,104 +9,96 @@ bus passes through three stations. It is built in ASAP7 at 1.50 GHz as eight
 mirrored slice partitions (`mtc_slice`, 4 tag and 6 data SRAMs each, 80 SRAMs)
 around a spine that is the top level (`mtc_top`).
 
-<img src="runs/pictures/mtc_top_routed.png" width="300" alt="mtc_top routed"> <img src="runs/pictures/mtc_slice_routed.png" width="250" alt="mtc_slice routed">
+<img src="runs/pictures/mtc_top_routed.png" width="260" alt="mtc_top routed"> <img src="runs/pictures/mtc_slice_routed.png" width="180" alt="mtc_slice routed">
 
-The pictures are the routed top of commit 5f0a875, with router markers left
-at the spine's top right corner, and the final slice of commit 58e8b5e, whose
-layout the later commits leave byte-identical (run records
-`runs/top-fixes.rst` and `runs/slice-closure.rst`).
+The pictures are the routed top and the final slice of commit 45055dc, the
+layouts of release 1.0 (run record `runs/tall-outline.rst`). The top is
+488 x 959.84 um: four pairs of slices (128 x 220 um each) either side of the
+210 um spine, the head strip with the traversal ports at the top, the mid
+station between pairs 1 and 2, and the foot with the decoder ports at the
+bottom.
 
 ## Status
 
-Not signed off. The slice passes its whole sign-off with nothing open (SIGNOFF
-PASS, commit 5f0a875, `runs/signoff/mtc_slice.txt`). Its layout is
-byte-identical to that of 58e8b5e, whose run it repeats, because its RTL
-changed since only in simulation flags that synthesis drops. The top is routed to GDS and has had a whole
-sign-off run on commit 5f0a875, DRC included (`runs/signoff/mtc_top.txt`). Its
-verdict is SIGNOFF FAIL: besides the open items it failed `clocks`, whose
-pending row was added after the run had started, and `levels`, which found the
-slice's own run in the middle of rewriting its folder and passes on its own
-once that run ended.
-Router markers are left in the spine's congested top right corner, and the
-head's input, output and return paths miss timing. Every open item stands in
-`signoff/pending` with its figure and reason; the bench has none open
-(`tb/pending` is absent).
-
-The RTL was frozen at commit 673b0db. Two later changes had reasons from
-failing checks of the routed top, both in `runs/top-fixes.rst`: the slice
-assertions wait for the first reset (cc40fc2, gate-level runs failing 0 of 24),
-and the reset control's scan-mode bypass terms are kept nets (c665c9a, the
-reset crossing failing). The RTL is frozen again at c665c9a.
+Not signed off. Neither level reaches SIGNOFF PASS at 45055dc, and every
+open item stands in `signoff/pending` with its figure and reason. The slice
+misses hold by 1.4 ps on 2 of 29,898 endpoints and passes every other check.
+The top misses setup by 72.2 ps on 66 endpoints and hold by 13.6 ps on 19 and
+has two pins 2.6 ps over the slew limit; @@TOPWHOLE@@
 
 ## Results
 
 Figures from the runs named, at the commits given; the runs table is
-`runs/runs.rst`. Top figures from 5f0a875 are of the layout that CI rebuilds
-from that commit.
+`runs/runs.rst`, the recorded sign-off figures `runs/signoff.csv`, and
+excerpts of the whole runs `runs/signoff/`. Layout figures are of the
+layouts of 45055dc, which CI rebuilds from that commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained workload, eight slices | at least 3,000 lookups per 1,000 cycles | 3,585 | bench `test=workload`, 5f0a875 |
-| sustained workload, four slices | at least 2,500 | 2,569 | `scripts/four_slice.sh`, CI of 5f0a875 |
-| hit latency without contention | at most 12 cycles | 10 | bench `test=latency`, 5f0a875 |
-| slice setup, SS, both modes | no negative slack | +2.6 ps | slice sign-off, 58e8b5e |
-| slice hold, FF, both modes | no negative slack | +4.4 ps | slice sign-off, 58e8b5e |
-| top setup, SS | no negative slack | -341.9 ps on 709 endpoints, outputs -358.5 ps (open) | top sign-off, 5f0a875 |
-| top hold, FF | no negative slack | -23.4 ps on 303 endpoints, scan inputs of the mid station (open) | top sign-off, 5f0a875 |
-| port registers within 5% of the period of the mean clock | sign-off's bar | 625 of 5,225 over at SS, up to 64.9 ps (open) | top sign-off, 5f0a875 |
-| router markers, top | none | 14,344 (open) | top flow, 5f0a875 |
-| clock insertion, port to every flop and SRAM pin | at most 650 ps | 657.7 ps at a spine flop (open) | flat timing, 5f0a875 |
-| skew within a slice, SRAM pins included | at most 60 ps | 47.2 ps | flat timing, 5f0a875 |
-| skew across the block | at most 120 ps | 106.5 ps | flat timing, 5f0a875 |
-| hold buffers | under 7% of cell area | slice 0.75%, top 2.49%, block 1.08% | `make top-scripts`, 5f0a875 |
-| SLVT share | at most 35% of cells | slice 16.6%, the top's own cells 33.0%, block 20.7% | `make top-scripts`, 5f0a875 |
-| static IR drop, slice | at most 1.0% | 0.74% VSS, 0.73% VDD | slice sign-off, 58e8b5e |
-| static IR drop, top | at most 2% | 5.54% VDD, 7.08% VSS (open) | top sign-off, 5f0a875 |
-| static IR drop, slice and top added | at most 3% | 0.87% VDD and 0.93% VSS at the slice instances (the top's share there 0.14% and 0.18%) | `make top-scripts`, 5f0a875 |
-| slice utilization | 62% | 63.3% | `make slice-scripts`, 58e8b5e |
-| line and branch coverage | at least 90% | 100% and 100% at both levels | CI of 5f0a875 |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% and 100% at both levels | CI of 5f0a875 |
-| cells, slice | 70,000 limit | 38,921 synthesized | slice sign-off, 58e8b5e |
-| cells, top | 70,000 limit | 48,057 synthesized | top flow, 5f0a875 |
+| sustained workload, eight slices | at least 3,000 lookups per 1,000 cycles | 3,610 | bench `test=workload`, slice sign-off, 45055dc |
+| sustained workload, four slices | at least 2,500 | 2,606 | `scripts/four_slice.sh`, da35fdb |
+| hit latency without contention | at most 12 cycles | 10 | bench `test=latency`, 45055dc |
+| slice setup, SS, both modes | no negative slack | +0.1 ps | slice sign-off, 45055dc |
+| slice hold, all corners, both modes | no negative slack | -1.4 ps at SS on 2 endpoints (open) | slice sign-off, 45055dc |
+| top setup, SS | no negative slack | -72.2 ps on 66 endpoints, 0.97 ns in all (open) | top sign-off, 45055dc |
+| top hold, FF | no negative slack | -13.6 ps on 19 head request inputs (open) | top sign-off, 45055dc |
+| top slew | 320 ps | 322.6 ps on 2 pins (open) | top sign-off, 45055dc |
+| port registers within 5% of the period of the mean clock | sign-off's bar | @@PORTSKEW@@ | top sign-off, 45055dc |
+| router markers | none | 0 at both levels | flow, 45055dc |
+| clock insertion, port to every flop and SRAM pin | at most 650 ps | 572.3 ps | `make flat-timing`, 45055dc |
+| skew within a slice, SRAM pins included | at most 60 ps | 43.0 ps | `make flat-timing`, 45055dc |
+| skew across the block | at most 120 ps | 79.3 ps | `make flat-timing`, 45055dc |
+| hold buffers | under 7% of cell area | @@HOLDSHARE@@ | `make slice-scripts top-scripts`, 45055dc |
+| SLVT share | at most 35% of cells | @@SLVTSHARE@@ | `make slice-scripts top-scripts`, 45055dc |
+| static IR drop, slice | at most 1.0% | @@SLICEIR@@ | slice sign-off, 45055dc |
+| static IR drop, top | at most 2% | @@TOPIR@@ | top sign-off, 45055dc |
+| static IR drop, slice and top added | at most 3% | @@IRSUM@@ | `make top-scripts`, 45055dc |
+| static IR drop while shifting at 100 MHz, random fill | the limits above | slice 0.08% on each rail, top 0.69% VDD and 0.72% VSS (layouts of 4355334 and 9ddbae6, typical corner) | `make shift-power`, f5bb692 |
+| outline | about twice as tall as wide, at most 480,000 um2 | 488 x 959.84 um, 1.97, 468,402 um2 | `make top-check`, 45055dc |
+| slice utilization | 62% | 63.7% | `make slice-scripts`, 45055dc |
+| line and branch coverage | at least 90% | 100% and 100% | slice sign-off, 45055dc |
+| mutants caught | 85% of 30, 70% of 20 in control | all but one equivalent survivor at the top (19 of 20 in control) | sign-off `mutants`, da35fdb |
+| cells, slice | 70,000 limit | 38,931 synthesized, 55,140 routed | slice flow, 45055dc |
+| cells, top | 70,000 limit | 48,642 synthesized, 153,692 routed | top flow, 45055dc |
 
-Closed: the specification, interface, models and review table; the RTL at full
-size with `NUM_SLICES` 8 (builds at 4), frozen; the bench's 12 runs, which pass
-in the two-state and four-state simulators and cover every line and branch
-of both levels; every mutant caught at both levels; the slice's whole
-sign-off; the top's gate-level runs, reset crossing and SLVT share;
-equivalence of both levels' routed netlists with the RTL; the scan shift of
-all 73 chains at the top and 8 in the slice (`runs/scan-shift.rst`); flat
-timing of the top with its slices (`runs/flat-timing.rst`), which now judges
-the clock limits; the skew limits; the flow gate on both routed levels, with
-every fault it finds on the top listed.
+Closed: the specification, interface, models, review table and integration
+notes; the RTL at full size with `NUM_SLICES` 8 (builds at 4); the bench's 12
+runs, which pass in the two-state and four-state simulators and cover every
+line and branch of both levels; the mutants of both levels, with one
+survivor at the top that is equivalent (a lane clock gate's enable stuck at
+1 only clocks a register whose output no slice reads in those cycles,
+`runs/mutants.rst`); the floorplan of the tall outline with its ratio and
+channel checks; clock insertion and both skew limits in flat timing; global
+routing with no overflow and detailed routing with no marker at both levels;
+every sign-off check of the slice but hold; @@CLOSEDTOP@@
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing: setup -341.9 ps and output setup -358.5 ps at SS, hold -23.4 ps
-  at FF, on the head's input, output and return-lane paths, which detour round
-  the spine's congested top right corner, and on scan inputs of the mid
-  station (`runs/top-fixes.rst`).
-- Top clock: port 3's registers in the head are clocked up to 64.9 ps after
-  the mean arrival, against 33.3 ps, and the latest spine flop is 657.7 ps
-  from the clock port, against 650 ps.
-- Top routing: 14,344 router markers after eight rounds of detailed routing,
-  200 tracks of global-route overflow in the same corner, 1,043 shorts in the
-  LVS trace, and 3,338 DRC markers in 11 rules on sign-off's sample of 880
-  windows.
-- Top electrical: 624 pins over the 320 ps slew limit and 3 drivers over
-  their load limit on the same nets.
-- Top IR drop: 5.54% on VDD and 7.08% on VSS against 2%, at the spine's
-  edges and ends, with bumps every 40 um along each M9 strap.
-- The return arbiter grants a second return to one port three cycles after the
-  first, not in the next cycle.
-- The outline ratio (1.45, because the spine is 210 um wide) and the slice count
-  rule of the review (R12) against the locked throughput goal.
+- Slice hold: -1.4 ps at SS on 2 input registers that the ECO clocks later
+  to meet setup. An input's window between its setup share and the spine's
+  hold budget is about 22 ps, and the lag buffer moves a register by about
+  20 ps; three attempts each left a few endpoints within 1.5 ps outside it.
+- Top setup: the foot's `miss_ready` and BVH inputs, whose registers spread
+  along the 210 um foot strip, and paths inside the head's request ports,
+  up to -72.2 ps at SS; the slices' minimum period reads -7.4 ps under the
+  top's clock slew.
+- Top hold: -13.6 ps at FF on 19 head request inputs whose setup cannot
+  spare a delay buffer.
+- Top slew: 2 pins 2.6 ps over the limit behind an ECO hold buffer.
+@@OPENTOP@@
+- The four-slice throughput (2,606) is under the 2,625 that the performance
+  model was sized for, and a one-cycle `rst_csr_n` pulse with `clk_core`
+  near `clk_csr`'s speed can let an access take an abandoned read's data
+  (design review S5).
+- The bench's check that a slice never returns on two ports in one cycle has
+  not been seen to fail: each of three hand-made faults that grant one slice
+  two ports tripped the tag check first.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, models, design review, integration notes |
+| `doc/` | specification, interface, models, design review, integration notes, slice budgets |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | self-checking top-level testbench, SRAM and clock-gate models |
 | `model/` | Murphi models, Python reference and performance models |
@@ -128,23 +120,40 @@ KLayout and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`. Rumur is needed for `make model` only. `build/` is the build
 folder; it may be a link to a folder elsewhere.
 
+## Hand-off views
+
+    make handoff
+
+writes into `build/handoff/` the slice's LEF abstract, Liberty at SS, TT and
+FF (each corner in a session of its own), netlist, SPEF, SDC of both modes
+and GDS, and the top's assembled GDS, hierarchical netlist, SPEF of the top
+and of each slice instance, SDC of both modes, LEF and Liberty, all from the
+final stage of each level. It fails when a view is missing, empty, does not
+load, or when a tool step reported an error. `make slice-budgets` writes the
+slice's port and clock budgets into `doc/slice_budgets.rst`, and
+`make doc-pins` the pin map of the integration notes. The per-instance
+table of insertion and boundary slack is in `runs/flat-timing.rst`.
+
 ## Test
 
 The test command, which CI runs:
 
     make ci
 
-It runs both levels' function checks with coverage and mutants and the
-four-slice throughput script, builds both levels to GDS on eight threads (the
-top's detailed route ends after eight rounds and its ECO stage swaps SLVT
-cells with setup to spare for LVT), proves both routed netlists
+It runs both levels' function checks with coverage and mutants, the
+four-slice throughput script and the bench against a late return arbiter,
+builds both levels to GDS on eight threads, proves both routed netlists
 equal to the RTL, runs the early sign-off of both placed layouts, the
 floorplan, scan-shift and target scripts, the flat timing table's clock
-limits and the pin map of the integration notes with their bad inputs, and the flow
-gate of both routed levels, which fails on an unconstrained endpoint, a
-constraint that matches nothing, an illegal placement or macro, an unconnected
-supply, an unrouted net, and a router marker or negative slack that
-`signoff/pending` does not list. It took 91 minutes on this machine (run of
-5f0a875, beside a whole top sign-off run). `make signoff` rebuilds every level from a clean checkout to GDS and
-runs the whole sign-off and the project's scripts; it runs outside CI.
-`make model` runs the Murphi models and the performance model.
+limits, the hand-off checks, the pin map of the integration notes and the
+shift power table with their bad inputs, and the flow gate of both routed levels, which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal
+placement or macro, an unconnected supply, an unrouted net, and a router
+marker or negative slack that `signoff/pending` does not list. @@CITIME@@
+`make signoff` rebuilds every level from a clean checkout to GDS and runs
+the whole sign-off and the project's scripts; it runs outside CI. `make
+model` runs the Murphi models and the performance model.
+
+## Release 1.0
+
+@@RELEASE@@
