@@ -217,12 +217,16 @@ module mtc_slice_tags
     end
   end
 
-  // Gate-level runs start from random state, so the checks below wait for
-  // the first reset. The flag has no load in the netlist and synthesis drops it.
+  // Gate-level runs start from random state, so the checks below wait for a
+  // reset of eight cycles. The spine's reset pipeline starts random too and
+  // can pulse the slice's reset for a few cycles before the real one arrives.
+  // Neither register has a load in the netlist, so synthesis drops both.
   bit reset_seen = 1'b0;
+  int unsigned reset_cycles = 0;
 
   always_ff @(posedge clk) begin
-    if (reset) reset_seen <= 1'b1;
+    reset_cycles <= reset ? reset_cycles + 1 : 0;
+    if (reset && reset_cycles >= 7) reset_seen <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
