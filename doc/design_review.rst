@@ -237,13 +237,16 @@ run is named by its plusarg (``test=NAME``).
        causes; eight slices are kept for the throughput goal.
      - cell counts in the runs table
    * - U1
-     - serious
+     - serious, open
      - The port wire from the left edge to the trunk's first buffer is 141 um,
        driven by the BUFx2 that the constraints gave every input. Its delay
        (104.6 ps at the first clock-tree estimate) ate the side entry's saving.
      - ``clk_core`` is driven as from the parent's clock tree
        (``BUFx16f_ASAP7_75t_SL``), its wire has twice the width and spacing,
        and it has its own budget line (25 ps; 18.8 ps at the estimate).
+       Open: the limits give every input a ``BUFx2_ASAP7_75t_R``, so
+       sign-off's constraint check fails on this driver. The fix that keeps
+       the limit is the trunk's first buffer at the pin.
      - the top's trunk report; the integration notes
    * - U2
      - moderate, open
