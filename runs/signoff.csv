@@ -15,19 +15,19 @@ mtc_slice,synth_cells,38921
 mtc_slice,timed_endpoints,61400
 mtc_slice,wire_length_um,631244
 mtc_top,bench_hit_latency_cycles,10
-mtc_top,bench_hit_rate_pct,69
-mtc_top,bench_lookups_per_kcycle,3585
-mtc_top,cell_area_um2,16073.5
-mtc_top,core_area_um2,435292
-mtc_top,die_area_um2,435660
+mtc_top,bench_hit_rate_pct,70
+mtc_top,bench_lookups_per_kcycle,3610
+mtc_top,cell_area_um2,18821.8
+mtc_top,core_area_um2,468010
+mtc_top,die_area_um2,468402
 mtc_top,excepted_endpoints,2568
 mtc_top,exceptions,20
-mtc_top,hold_slack_ns,-0.023387
+mtc_top,hold_slack_ns,-0.013583
 mtc_top,max_delays_ns,0.6667
 mtc_top,multicycles,29
 mtc_top,period_ns,0.6667
-mtc_top,power_mw,197.717
-mtc_top,setup_slack_ns,-0.358467
-mtc_top,synth_cells,48057
-mtc_top,timed_endpoints,86056
-mtc_top,wire_length_um,6.83856e+06
+mtc_top,power_mw,1166.2
+mtc_top,setup_slack_ns,-0.072191
+mtc_top,synth_cells,48634
+mtc_top,timed_endpoints,86184
+mtc_top,wire_length_um,7.15367e+06

@@ -94,7 +94,7 @@ lags a register by one buffer where its hold can spare the buffer's 20 ps.
      - -0.18 on 2 endpoints
      - +0.66 (SS)
 
-The release layout's figures are in the results below.
+The release layout's figures are in the section below.
 
 Top
 ---
@@ -118,6 +118,42 @@ others locked and only the changed nets are routed again. On the layout of
 4355334 (with the limit for late roots at 30 ps) every port register at SS
 stood within 22 ps of the mean, and sign-off read setup -59.9 ps on 223
 endpoints, 52 of them mid-to-head return lanes that lost a head root's pad.
+
+Release layouts
+---------------
+
+The layouts of 45055dc (slice scripts of 9ddbae6) are those of release 1.0.
+The slice's whole run (``signoff run signoff/mtc_slice.toml -j 4 --record``,
+32 minutes) passed 27 checks and left ``slack`` open:
+
+.. code-block:: text
+
+    OPEN  slack        34 of 36 items passed
+            fail hold/func/SS: -0.001423 ns (at least 0), lkp_tag[41] to g_lane[2].tag[9]$_DFF_P_/D;
+            2 of 29898 endpoints miss
+    SIGNOFF OPEN mtc_slice (not signed off): 27 passed; open: slack
+
+Its setup slack is +0.13 ps, its static drop 0.92% on VDD and 0.91% on VSS
+against 1.0%, and the project's slice scripts pass (utilization 63.7%, hold
+cells 3.07% of cell area, SLVT 19.7% of cells, skew 43.0 ps at SS).
+
+The top's run of every check but drc (``-j 4 --record``, 130 minutes)
+ended SIGNOFF FAIL with 21 checks passing, LVS and routing among them:
+
+.. code-block:: text
+
+    OPEN  slack        setup -72.2 ps at SS on 66 endpoints, hold -13.6 ps at FF on 19
+    OPEN  electrical   2 pins over 320 ps (322.6 ps)
+    FAIL  clocks       997 of 5225 port registers over, up to 38.9 ps after the mean
+    FAIL  sdc          clk_core driven by BUFx16f, the limits give BUFx2
+    OPEN  ir           6.18% on VDD, 4.05% on VSS against 2%
+    FAIL  gatesim      12 of 24: the synthesized top's runs stopped at 2 ns
+
+The gate-level runs stopped on a slice assertion whose reset flag a random
+reset pulse from the spine's reset pipeline had set; with the flag needing
+eight cycles of reset (83488cb) a run of ``gatesim`` alone passed 24 of 24.
+DRC was left out for time. The port-register and IR misses, the clock
+port's driver and the remaining setup and hold paths are open.
 
 Not done
 --------

@@ -24,7 +24,7 @@ Not signed off. Neither level reaches SIGNOFF PASS at 45055dc, and every
 open item stands in `signoff/pending` with its figure and reason. The slice
 misses hold by 1.4 ps on 2 of 29,898 endpoints and passes every other check.
 The top misses setup by 72.2 ps on 66 endpoints and hold by 13.6 ps on 19 and
-has two pins 2.6 ps over the slew limit; @@TOPWHOLE@@
+has two pins 2.6 ps over the slew limit; its sign-off run also failed the port-register clock check and the constraint check on the clock port's driver, and left IR drop open (see Release 1.0).
 
 ## Results
 
@@ -43,16 +43,16 @@ layouts of 45055dc, which CI rebuilds from that commit.
 | top setup, SS | no negative slack | -72.2 ps on 66 endpoints, 0.97 ns in all (open) | top sign-off, 45055dc |
 | top hold, FF | no negative slack | -13.6 ps on 19 head request inputs (open) | top sign-off, 45055dc |
 | top slew | 320 ps | 322.6 ps on 2 pins (open) | top sign-off, 45055dc |
-| port registers within 5% of the period of the mean clock | sign-off's bar | @@PORTSKEW@@ | top sign-off, 45055dc |
+| port registers within 5% of the period of the mean clock | sign-off's bar | 997 of 5,225 over at SS, up to 38.9 ps after the mean (open) | top sign-off, 45055dc |
 | router markers | none | 0 at both levels | flow, 45055dc |
 | clock insertion, port to every flop and SRAM pin | at most 650 ps | 572.3 ps | `make flat-timing`, 45055dc |
 | skew within a slice, SRAM pins included | at most 60 ps | 43.0 ps | `make flat-timing`, 45055dc |
 | skew across the block | at most 120 ps | 79.3 ps | `make flat-timing`, 45055dc |
-| hold buffers | under 7% of cell area | @@HOLDSHARE@@ | `make slice-scripts top-scripts`, 45055dc |
-| SLVT share | at most 35% of cells | @@SLVTSHARE@@ | `make slice-scripts top-scripts`, 45055dc |
-| static IR drop, slice | at most 1.0% | @@SLICEIR@@ | slice sign-off, 45055dc |
-| static IR drop, top | at most 2% | @@TOPIR@@ | top sign-off, 45055dc |
-| static IR drop, slice and top added | at most 3% | @@IRSUM@@ | `make top-scripts`, 45055dc |
+| hold buffers | under 7% of cell area | slice 3.07%; the top's not measured at this commit | `make slice-scripts top-scripts`, 45055dc |
+| SLVT share | at most 35% of cells | slice 19.7%; the top's own cells 33.0% after the ECO swap | `make slice-scripts top-scripts`, 45055dc |
+| static IR drop, slice | at most 1.0% | 0.92% VDD, 0.91% VSS | slice sign-off, 45055dc |
+| static IR drop, top | at most 2% | 6.18% VDD, 4.05% VSS (open) | top sign-off, 45055dc |
+| static IR drop, slice and top added | at most 3% | not measured at this commit | `make top-scripts`, 45055dc |
 | static IR drop while shifting at 100 MHz, random fill | the limits above | slice 0.08% on each rail, top 0.69% VDD and 0.72% VSS (layouts of 4355334 and 9ddbae6, typical corner) | `make shift-power`, f5bb692 |
 | outline | about twice as tall as wide, at most 480,000 um2 | 488 x 959.84 um, 1.97, 468,402 um2 | `make top-check`, 45055dc |
 | slice utilization | 62% | 63.7% | `make slice-scripts`, 45055dc |
@@ -70,7 +70,7 @@ survivor at the top that is equivalent (a lane clock gate's enable stuck at
 `runs/mutants.rst`); the floorplan of the tall outline with its ratio and
 channel checks; clock insertion and both skew limits in flat timing; global
 routing with no overflow and detailed routing with no marker at both levels;
-every sign-off check of the slice but hold; @@CLOSEDTOP@@
+every sign-off check of the slice but hold; and of the top: LVS, routing, placement, grid, equivalence, crossings, power, constraints and exceptions, and the 24 gate-level runs after the slice assertions' fix (83488cb).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -85,7 +85,12 @@ Open, each with its figure in `signoff/pending`:
 - Top hold: -13.6 ps at FF on 19 head request inputs whose setup cannot
   spare a delay buffer.
 - Top slew: 2 pins 2.6 ps over the limit behind an ECO hold buffer.
-@@OPENTOP@@
+- Top clocks: 997 of 5,225 port registers over the 33.3 ps limit around the mean
+  clock arrival, up to 38.9 ps in the head.
+- Top constraints: `clk_core` is driven by a BUFx16f where the limits give every
+  input a BUFx2 (design review U1); this also fails CI's early sign-off.
+- Top IR drop: 6.18% on VDD and 4.05% on VSS against 2%.
+- Top DRC was not run on this layout (it took most of the earlier whole runs).
 - The four-slice throughput (2,606) is under the 2,625 that the performance
   model was sized for, and a one-cycle `rst_csr_n` pulse with `clk_core`
   near `clk_csr`'s speed can let an access take an abandoned read's data
@@ -149,11 +154,23 @@ limits, the hand-off checks, the pin map of the integration notes and the
 shift power table with their bad inputs, and the flow gate of both routed levels, which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal
 placement or macro, an unconnected supply, an unrouted net, and a router
-marker or negative slack that `signoff/pending` does not list. @@CITIME@@
+marker or negative slack that `signoff/pending` does not list. CI of 83488cb ran for 39 minutes and failed at the early sign-off of the placed top, on the constraint check of the clock port's driver (`signoff/pending` row `mtc_top:sdc`); everything before it passed (function checks, four-slice throughput, both levels to GDS, equivalence).
 `make signoff` rebuilds every level from a clean checkout to GDS and runs
 the whole sign-off and the project's scripts; it runs outside CI. `make
 model` runs the Murphi models and the performance model.
 
 ## Release 1.0
 
-@@RELEASE@@
+Release 1.0 is not signed off. Its layouts are those of 45055dc; 83488cb
+changes only simulation-only assertion flags in the slice RTL, which
+synthesis drops, and was not rebuilt here beyond CI's flow stage.
+
+| level | verdict | run |
+|---|---|---|
+| `mtc_slice` | SIGNOFF OPEN: 27 checks pass, hold -1.4 ps on 2 endpoints open | whole run, `runs/signoff/mtc_slice.txt` |
+| `mtc_top` | SIGNOFF FAIL: 21 pass; failed gatesim (fixed in 83488cb, 24 of 24 then), clocks, sdc, levels (the slice's report predates 83488cb); open ir, slack, electrical; drc not run | run of every check but drc, `runs/signoff/mtc_top.txt` |
+
+`make handoff` built and read back all 19 views from the layouts of 45055dc.
+The release bars (`signoff run --release`) were not run for either level:
+both have open items, which the bars do not allow, and the session's time
+went to the whole runs.
