@@ -11,9 +11,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 # port drive and load
+# Every port, clk_core too, is driven as the port limits give; the trunk's
+# first buffer stands at the clock port, so that the driver sees a short net.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# The core clock comes from the parent's clock tree, not from a data buffer.
-set_driving_cell -lib_cell BUFx16f_ASAP7_75t_SL -pin Y [get_ports clk_core]
 set_load 4.0 [all_outputs]
 set_max_transition 320 [all_outputs]
 

@@ -237,17 +237,19 @@ run is named by its plusarg (``test=NAME``).
        causes; eight slices are kept for the throughput goal.
      - cell counts in the runs table
    * - U1
-     - serious, open
+     - serious, fixed
      - The port wire from the left edge to the trunk's first buffer is 141 um,
        driven by the BUFx2 that the constraints gave every input. Its delay
        (104.6 ps at the first clock-tree estimate) ate the side entry's saving.
-     - ``clk_core`` is driven as from the parent's clock tree
-       (``BUFx16f_ASAP7_75t_SL``), its wire has twice the width and spacing,
-       and it has its own budget line (25 ps; 18.8 ps at the estimate).
-       Open: the limits give every input a ``BUFx2_ASAP7_75t_R``, so
-       sign-off's constraint check fails on this driver. The fix that keeps
-       the limit is the trunk's first buffer at the pin.
-     - the top's trunk report; the integration notes
+     - The trunk's first buffer stands at the pin, on eleven short rows in
+       the left edge channel level with the channel between pairs 1 and 2,
+       and drives the 141 um wire (twice the width and spacing) to the
+       spine. ``clk_core`` is then driven by the ``BUFx2_ASAP7_75t_R`` that
+       the limits give every input, and sign-off's constraint check passes
+       (early run of the top after this change, 23 of 23 items). An earlier
+       fix drove ``clk_core`` as from the parent's clock tree
+       (``BUFx16f_ASAP7_75t_SL``), which the limits do not allow.
+     - the top's early sign-off; the top's trunk report
    * - U2
      - moderate, open
      - A slice boundary path from pair 1 to the head is about 680 um, and 100

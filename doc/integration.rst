@@ -90,21 +90,21 @@ Port and tree
 ~~~~~~~~~~~~~
 
 ``clk_core`` enters on M6 at the left edge, at y 472.896 to 472.928 um (the
-left edge's table), level with the mid station. The port keeps its own net, which
-runs about 141 um across the 6 um side channel and along the channel between
-pairs 1 and 2, where there are no rows, to the tree's first buffer. That
-buffer stands 2 um inside the spine's left edge (x about 141 um) at the
-port's height. The port's net and the whole trunk are routed at twice the
-default width and spacing.
+left edge's table), level with the mid station. The port's net is about 1.5 um long: the tree's
+first buffer stands on eleven short rows in the 6 um side channel at the
+port's height, and drives about 141 um of wire along the channel between
+pairs 1 and 2, where there are no rows, to the second buffer, 2 um inside
+the spine's left edge (x about 141 um). The whole trunk is routed at twice
+the default width and spacing, on M6 and M7.
 
 From the first buffer the trunk runs to the spine's midpoint and branches
 there as an H-tree to the four pair levels. At each pair level two leaf
 buffers in series drive each slice clock pin, the second just inside the
 spine, and a tap drives the clock gates and, through one more buffer, the
 ungated registers of its band (head, upper and lower mid station, foot). All
-40 buffers of the trunk, tree, leaves and taps are ``BUFx16f_ASAP7_75t_SL``,
-at most 90 um apart. Nine of them stand between the port and every slice
-clock pin: two in the trunk, three and two in the H-tree's levels and two
+41 buffers of the trunk, tree, leaves and taps are ``BUFx16f_ASAP7_75t_SL``,
+at most 90 um apart. Ten of them stand between the port and every slice
+clock pin: three in the trunk, three and two in the H-tree's levels and two
 leaves. The specification budgets six stages from the midpoint to each slice
 pin. The flow builds seven, because the H-tree's first level spans 224.64 um
 and takes three buffers at 90 um spacing. Each tap's registers and each
@@ -124,11 +124,11 @@ extraction and sign-off's.
    * - budget
      - target
      - limit
-   * - port wire to the first trunk buffer
-     - 25 ps
+   * - port to the first trunk buffer, 1.5 um from the pin
+     - 10 ps
      -
-   * - trunk to the spine's midpoint
-     - 65 ps
+   * - trunk to the spine's midpoint (three stages, the first at the pin)
+     - 90 ps
      -
    * - H-tree and leaf buffers to each slice clock pin
      - 170 ps
@@ -140,7 +140,7 @@ extraction and sign-off's.
      - 50 ps
      -
    * - insertion, port to every flop and SRAM pin, flat at SS
-     - 540 ps
+     - 550 ps
      - 620 ps for layout, 650 ps limit
    * - skew within a slice, SRAM pins included
      - 45 ps
@@ -174,8 +174,9 @@ timing.
      - as the constraints model it
      - the parent provides
    * - ``clk_core``
-     - driven by a ``BUFx16f_ASAP7_75t_SL`` at the pin
-     - a buffer of its clock tree of that drive or more, next to the pin
+     - driven by a ``BUFx2_ASAP7_75t_R`` at the pin; the block's first clock
+       buffer stands 1 um inside the pin
+     - a driver of that strength or more, with a short wire to the pin
    * - ``clk_csr``
      - driven by a ``BUFx2_ASAP7_75t_R`` at the pin
      - a driver of that strength or more

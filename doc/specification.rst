@@ -383,14 +383,17 @@ Clock distribution
 ------------------
 
 ``clk_core`` enters on the left edge, level with the channel between pairs 1
-and 2. Its wire crosses the side channel and runs along that channel to the
-trunk's first buffer just inside the spine, and the trunk continues to the
+and 2. The port limits drive every input, ``clk_core`` too, with a
+``BUFx2_ASAP7_75t_R``, which cannot drive a long wire, so the trunk's first
+buffer stands at the pin, on eleven short rows in the left edge channel, and
+drives the wire across the side channel and along the channel between the
+pairs to a second buffer just inside the spine. The trunk continues to the
 spine's midpoint. There it branches as an H-tree to the four pair levels, and
 then left and right to the two slice clock pins of each pair, so all eight
 slice pins are at equal depth. A trunk from the bottom centre would climb
-480 um to the midpoint, against 141 um of port wire and 103 um of trunk from
-the side. The port wire is routed at twice the width and spacing, as the
-trunk is. The head, foot, mid station and BVH stations take taps at the pair
+480 um to the midpoint, against 141 um of wire from the pin's buffer and
+103 um of trunk from the side. The trunk is routed at twice the width and
+spacing, on M6 and M7 only. The head, foot, mid station and BVH stations take taps at the pair
 levels, and each tap's registers and clock gates get delay buffers until their
 mean arrival is that of the slice pins plus the slice's own tree. Inside a
 slice the SRAM clock pins are on the register tree, at most 15 ps early.
@@ -410,11 +413,11 @@ include flat timing's 5% late derate.
    * - budget
      - target
      - limit
-   * - port wire to the first trunk buffer
-     - 25 ps
+   * - port to the first trunk buffer, 1.5 um from the pin
+     - 10 ps
      -
-   * - trunk to the spine's midpoint (two stages)
-     - 65 ps
+   * - trunk to the spine's midpoint (three stages, the first at the pin)
+     - 90 ps
      -
    * - H-tree and leaf buffers to each slice clock pin (seven stages)
      - 170 ps
@@ -426,7 +429,7 @@ include flat timing's 5% late derate.
      - 50 ps
      -
    * - insertion, port to every flop and SRAM pin, flat at SS
-     - 540 ps
+     - 550 ps
      - 620 ps for layout, 650 ps limit
    * - skew within a slice, SRAM pins included
      - 45 ps

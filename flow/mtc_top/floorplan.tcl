@@ -98,6 +98,28 @@ foreach row [$block getRows] {
   }
 }
 
+# rows at the core clock's port
+# The port limits drive clk_core with a BUFx2, so the trunk's first buffer
+# stands at the port, on a few short rows in the left edge channel, level with
+# the channel between pairs 1 and 2, where the port is. They copy the spine's
+# rows at the same heights, so rails and orientation line up, and take their
+# taps and rails as the other rows do.
+set clock_y [expr {([dict get $pair_y 1] + [dict get $pair_y 2] + $slice_height) / 2.0}]
+set port_row_sites [expr {int(floor(($edge_channel - 0.4) / $site_width))}]
+set port_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > [to_dbu $spine_left] || [$box xMax] < [to_dbu $spine_left]} continue
+  if {abs([$box yMin] - [to_dbu $clock_y]) > [to_dbu 1.5]} continue
+  odb::dbRow_create $block "clock_port_row_$port_rows" [$row getSite] 0 [$box yMin] \
+    [$row getOrient] HORIZONTAL $port_row_sites [[$row getSite] getWidth]
+  incr port_rows
+}
+if {$port_rows == 0} {
+  error "no spine rows level with the clock port at y $clock_y um"
+}
+puts [format "clock port rows: %d rows of %d sites at x 0, y %.2f um" $port_rows $port_row_sites $clock_y]
+
 # taps
 set tap_master [flow_env FLOW_TAP_CELL]
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master

@@ -89,14 +89,17 @@ set trunk_step [flow_env TOP_TRUNK_STEP 90]
 set trunk_cells {}
 set trunk_nets {}
 
-# fixed cells near the spine's centre line, which the trunk must miss
+# fixed cells near the spine's centre line and the side edges, which the
+# trunk must miss
 set trunk_blocked {}
 set die [$block getDieArea]
 set centre_dbu [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
   set box [$inst getBBox]
-  if {[$box xMax] < $centre_dbu - 50 * $dbu || [$box xMin] > $centre_dbu + 50 * $dbu} continue
+  set near_centre [expr {[$box xMax] >= $centre_dbu - 50 * $dbu && [$box xMin] <= $centre_dbu + 50 * $dbu}]
+  set near_edge [expr {[$box xMin] < 10 * $dbu || [$box xMax] > [[$block getDieArea] xMax] - 10 * $dbu}]
+  if {!$near_centre && !$near_edge} continue
   lappend trunk_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
@@ -163,13 +166,18 @@ foreach inst [$block getInsts] {
     set spine_right [expr {min($spine_right, [$box xMin] / double($dbu) - $macro_halo)}]
   }
 }
+# The port limits drive the port with a BUFx2, so a first buffer on the short
+# rows at the port takes the wire along the channel.
 lassign $port_xy port_x port_y
+set net $root_net
 if {$port_x < $spine_left} {
+  set net [trunk_buffer clk_trunk_port [list [expr {$port_x + 1.5}] $port_y] $root_net]
   set start [list [expr {$spine_left + 2.0}] $port_y]
 } elseif {$port_x > $spine_right} {
+  set net [trunk_buffer clk_trunk_port [list [expr {$port_x - 1.5}] $port_y] $root_net]
   set start [list [expr {$spine_right - 2.0}] $port_y]
 }
-set net [trunk_chain clk_trunk $start $middle $root_net]
+set net [trunk_chain clk_trunk $start $middle $net]
 
 # H-tree to the pair levels
 # Both halves mirror each other, so every pair level, and behind it every

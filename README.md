@@ -87,8 +87,6 @@ Open, each with its figure in `signoff/pending`:
 - Top slew: 2 pins 2.6 ps over the limit behind an ECO hold buffer.
 - Top clocks: 997 of 5,225 port registers over the 33.3 ps limit around the mean
   clock arrival, up to 38.9 ps in the head.
-- Top constraints: `clk_core` is driven by a BUFx16f where the limits give every
-  input a BUFx2 (design review U1); this also fails CI's early sign-off.
 - Top IR drop: 6.18% on VDD and 4.05% on VSS against 2%.
 - Top DRC was not run on this layout (it took most of the earlier whole runs).
 - The four-slice throughput (2,606) is under the 2,625 that the performance
