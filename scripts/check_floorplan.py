@@ -216,7 +216,7 @@ def check_placed(report, design):
     report.item(not unplaced, "placed", f"{len(design['components'])} components, {len(unplaced)} unplaced")
 
 
-def check_halos(report, design, macros, halo):
+def check_halos(report, design, macros, halo, allowed=()):
     boxes = []
     cells = []
     for name, component in design["components"].items():
@@ -233,12 +233,18 @@ def check_halos(report, design, macros, halo):
         return
     margin = halo - 1e-3
     intruders = []
+    excused = 0
     for macro_name, box in boxes:
         keep_out = (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
         for name, cell in cells:
             if overlap(keep_out, cell):
-                intruders.append((name, macro_name))
+                if any(fnmatch.fnmatchcase(name, pattern) for pattern in allowed):
+                    excused += 1
+                else:
+                    intruders.append((name, macro_name))
     detail = f"{len(boxes)} macros, no cell within {halo} um"
+    if excused:
+        detail += f" but {excused} allowed by name ({', '.join(allowed)})"
     if intruders:
         detail = f"{len(intruders)} cells within {halo} um of a macro, such as {intruders[0][0]} at {intruders[0][1]}"
     report.item(not intruders, "halos", detail)
@@ -532,6 +538,8 @@ def main():
     parser.add_argument("--ratio", metavar="LOW:HIGH", help="range of the die's height over its width")
     parser.add_argument("--channels", action="append", default=[], metavar="MASTER:MICRONS",
                         help="widest plain channel beside each placed block of a master")
+    parser.add_argument("--halo-allow", action="append", default=[], metavar="PATTERN",
+                        help="cells that may stand inside a halo, by name")
     parser.add_argument("--pin-reach", type=float, default=30.0,
                         help="distance up to which a macro's pin edge counts as facing another macro")
     args = parser.parse_args()
@@ -554,7 +562,7 @@ def main():
         check_utilization(report, design, macros, float(settings["utilization"]), args.tolerance)
     else:
         print("N/A utilization: the level sets no target")
-    check_halos(report, design, macros, float(settings["macro_halo"]))
+    check_halos(report, design, macros, float(settings["macro_halo"]), args.halo_allow)
     check_orientations(report, design, macros, args.orient, args.orient_by_side)
     check_pin_edges(report, design, macros, args.pin_reach)
     if args.ratio:

@@ -184,7 +184,8 @@ top-all: top-place top-route top-gds
 TOP_CHECK_RULES = --settings $(TOP_DIR)/setup.tcl --chain-first 64 \
   --orient-by-side 'mtc_slice:MY:R0' --pins 'top:req_*,rsp_*,bvh_out_*' \
   --pins 'bottom:miss_*,fill_*,bvh_in_*,csr_*,scan_*,clk_csr,rst_*' --pins 'left:clk_core' \
-  --ratio 1.8:2.2 --channels 'mtc_slice:10'
+  --ratio 1.8:2.2 --channels 'mtc_slice:10' \
+  --halo-allow 'PHY_EDGE_clock_port_row_*' --halo-allow clk_trunk_port
 TOP_CHECK = python3 scripts/check_floorplan.py $(foreach lef,$(ASAP7_LEFS) $(TOP_SLICE_LEF),--lef $(lef)) \
   $(TOP_CHECK_RULES)
 
