@@ -5,7 +5,6 @@ flow_load placed
 flow_read_sdc
 set_dont_use [flow_env FLOW_DONT_USE]
 flow_hook loaded
-set clock_min_layer M4
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_wire_rc -clock -layers {M5 M6}
 

@@ -9,7 +9,7 @@ flow_read_sdc
 set_propagated_clock [all_clocks]
 set_dont_use [flow_env FLOW_DONT_USE]
 flow_hook loaded
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 flow_report eco_start
 
@@ -342,8 +342,13 @@ foreach inst [$block getInsts] {
     set count [expr {min(3, int(ceil(($eco_hold_margin - $hold) / $eco_hold_step)))}]
     set setup [get_property $pin slack_max]
     if {$setup ne "INF" && $setup < $count * $eco_hold_setup_cost} {
-      puts [format "cannot delay %s: hold %.1f, setup %.1f ps" [get_full_name $pin] $hold $setup]
-      continue
+      # fewer buffers, if they still clear hold without the margin
+      set fewer [expr {int(floor($setup / $eco_hold_setup_cost))}]
+      if {$fewer < 1 || $hold + $fewer * $eco_hold_step < 0} {
+        puts [format "cannot delay %s: hold %.1f, setup %.1f ps" [get_full_name $pin] $hold $setup]
+        continue
+      }
+      set count $fewer
     }
     lappend hold_pins [list $pin $count]
   }

@@ -8,7 +8,6 @@ flow_read_sdc
 set_propagated_clock [all_clocks]
 set_dont_use [flow_env FLOW_DONT_USE]
 flow_hook loaded
-set clock_min_layer M4
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # global route

@@ -11,15 +11,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 6.0
+# M8 and M9 carry only power, at 0.4 ohm a square, so they take the 2 um
+# that the technology allows. With an M8 strap every 10 um the router still
+# had 15,774 violations after its second pass, two thirds of them in the
+# head, so the pitch stays at 40 um.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 18.0 -pitch 40.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 18.0 -pitch 40.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # the deck wants wider via spacing above M6 than pdngen's default arrays
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.1 0.1}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+# Via arrays under the wide straps are capped: 16 by 16 cuts at most.
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.1 0.1} -max_rows 16 -max_columns 16
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 16 -max_columns 16
 
 # slices: M7 straps that cross every M6 strap of the slice
 # VDD and VSS straps stand in pairs 1.28 um apart, over the tag stack, the
@@ -41,6 +46,6 @@ foreach centre $pair_centres {
   }
 }
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch {0.1 0.1}
+add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch {0.1 0.1} -max_rows 16 -max_columns 16
 
 pdngen

@@ -37,3 +37,4 @@ set scan_max_flops 2000
 set min_layer M2
 set max_layer M7
 set max_supply_layer M9
+set clock_min_layer M4
