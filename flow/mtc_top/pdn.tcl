@@ -11,11 +11,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 2.0
-# M8 and M9 carry only power, at 0.4 ohm a square, so they take the 2 um
-# that the technology allows. With an M8 strap every 10 um the router still
-# had 15,774 violations after its second pass, two thirds of them in the
-# head, so the pitch stays at 40 um.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 18.0 -pitch 40.0 -offset 4.0
+# M8 and M9 carry only power, at 0.4 ohm a square. M9 takes the 2 um that
+# the technology allows. At 2 um on M8 the grid's channel straps between
+# pairs stood 0.06 um apart, and with an M8 strap every 10 um the router
+# still had 15,774 violations after its second pass, so M8 keeps 1.6 um
+# every 40 um.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 18.0 -pitch 40.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
