@@ -204,7 +204,13 @@ run is named by its plusarg (``test=NAME``).
    * - T5
      - serious, open
      - The top's static drop was 5.54% on VDD and 7.08% on VSS against 2%.
-     - Not yet fixed: the grid below M7 at the spine's edges and ends.
+     - Not fixed. Sign-off's per-wire currents show each slice's 119.1 mW
+       entering the top's analysis at one node at its spine edge, and 11 mA
+       along 1.6 um M9 straps near the bumps. M9 straps of 2 um, the
+       technology's maximum, took VDD to 5.75% (a5bc103); M8 straps every
+       10 um broke routing in the head, and 2 um M8 straps left the grid's
+       channel straps too close (run record Top: clock port driver, trunk
+       layers and the upper supply straps).
      - ``ir`` of the top's sign-off
    * - T6
      - moderate, open

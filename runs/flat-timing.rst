@@ -335,6 +335,54 @@ SS. Across the slice edges setup and hold are met at both corners, the
 least being +0.2 ps of setup out of ``gen_slice[1]`` and +18.3 ps of hold
 into ``gen_slice[2]``.
 
+Layout of a5bc103
+-----------------
+
+``make flat-timing`` on the final layouts of a5bc103 (the clock port's first
+buffer at the pin, M9 straps of 2 um), four sessions on four threads, 19 to
+26 s and 2.9 GB a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - unconstrained
+   * - func SS
+     - -77.0
+     - -8,107.3
+     - +8.2
+     - 31
+   * - func FF
+     - +78.0
+     - 0.0
+     - -14.0
+     - 31
+   * - shift SS
+     - -15.6
+     - -29.8
+     - +8.2
+     - 31
+   * - shift FF
+     - +303.8
+     - 0.0
+     - -14.0
+     - 31
+
+The latest sink is a spine flop at 622.4 ps, within the 650 ps limit and
+2.4 ps over the 620 ps layout budget, 50.1 ps later than at 45055dc: the
+trunk has one stage more, and the upper pairs' slice pins come about 30 ps
+after the lower pairs' (run record Top: clock port driver, trunk layers and
+the upper supply straps). Skew is 95.4 ps across the block and 43.0 ps
+within a slice. At SS setup misses on paths into ``gen_slice[0]`` by
+53.1 ps and into ``gen_slice[7]`` by 38.1 ps, and out of ``gen_slice[2]`` and
+``gen_slice[3]`` by 15.7 and 12.0 ps; the shift mode's -15.6 ps is a path
+inside the spine. At FF hold misses by 14.0 ps inside the spine, and across
+the slice edges it is met, the least +6.5 ps into ``gen_slice[2]``. These
+paths were not traced further.
+
 Findings
 --------
 

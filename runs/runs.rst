@@ -340,6 +340,72 @@ used. A dash means the run did not reach that figure.
      - -
      - -
      - -
+   * - top-clock-port, port buffer
+     - 8c4a8f7
+     - top
+     - routed, ECO (flow)
+     - -75.4
+     - -6.65
+     - -33.3
+     - 0
+     - 0
+     - 468,402
+     - -
+   * - top-clock-port, M8 every 10 um
+     - 0b981f0 (draft)
+     - top
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 15,774
+     - 468,402
+     - -
+   * - top-clock-port, clocks on M6 and M7
+     - 0b981f0 (draft)
+     - top
+     - routed (flow)
+     - -122.3
+     - -6.92
+     - -21.3
+     - 0
+     - 0
+     - 468,402
+     - -
+   * - top-clock-port, M8 and M9 2 um
+     - 0b981f0
+     - top
+     - routed, ECO (flow)
+     - -62.7
+     - -0.71
+     - -1.6
+     - 0
+     - 5
+     - 468,402
+     - -
+   * - top-clock-port, M9 2 um
+     - a5bc103
+     - top
+     - routed, ECO (flow)
+     - -75.4
+     - -6.76
+     - -26.7
+     - 0
+     - 0
+     - 468,402
+     - -
+   * - flat-timing, a5bc103
+     - a5bc103
+     - top with slices
+     - flat timing
+     - -77.0
+     - -8.11
+     - -14.0
+     - -
+     - -
+     - -
+     - -
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
@@ -372,4 +438,6 @@ Records
   SLVT swap and the rebuilt top with its whole sign-off run.
 - ``tall-outline.rst``: the 128 x 220 um slice and 488 x 959.84 um top, the
   slice's input window, and the top's ECO stage.
+- ``top-clock-port.rst``: the clock port's driver and first buffer, the
+  trunk's routing layers, the upper supply straps and the ECO's hold buffers.
 - ``signoff/``: excerpts of the whole sign-off runs of both levels.

@@ -11,8 +11,9 @@ around a spine that is the top level (`mtc_top`).
 
 <img src="runs/pictures/mtc_top_routed.png" width="260" alt="mtc_top routed"> <img src="runs/pictures/mtc_slice_routed.png" width="180" alt="mtc_slice routed">
 
-The pictures are the routed top and the final slice of commit 45055dc, the
-layouts of release 1.0 (run record `runs/tall-outline.rst`). The top is
+The pictures are the routed top and the final slice of commit 45055dc (run
+record `runs/tall-outline.rst`); the layouts of a5bc103 keep that floorplan
+and add the clock port's buffer rows at the left edge. The top is
 488 x 959.84 um: four pairs of slices (128 x 220 um each) either side of the
 210 um spine, the head strip with the traversal ports at the top, the mid
 station between pairs 1 and 2, and the foot with the decoder ports at the
@@ -20,43 +21,47 @@ bottom.
 
 ## Status
 
-Not signed off. Neither level reaches SIGNOFF PASS at 45055dc, and every
-open item stands in `signoff/pending` with its figure and reason. The slice
-misses hold by 1.4 ps on 2 of 29,898 endpoints and passes every other check.
-The top misses setup by 72.2 ps on 66 endpoints and hold by 13.6 ps on 19 and
-has two pins 2.6 ps over the slew limit; its sign-off run also failed the port-register clock check and the constraint check on the clock port's driver, and left IR drop open (see Release 1.0).
+Not signed off. Neither level reaches SIGNOFF PASS, and every open item
+stands in `signoff/pending` with its figure and reason. The current layouts
+are those of a5bc103. The slice misses hold by 1.4 ps on 2 of 29,898
+endpoints and passes every other check (whole run at 8c4a8f7; the slice's
+RTL and scripts are unchanged since 83488cb). The top, in a run of every
+check but DRC at a5bc103, misses setup by 82.6 ps on 633 endpoints and hold
+by 7.0 ps on 13, its static drop is 5.75% on VDD and VSS not yet read on VSS
+against 2%; the run's other checks were still going when this was written.
 
 ## Results
 
 Figures from the runs named, at the commits given; the runs table is
 `runs/runs.rst`, the recorded sign-off figures `runs/signoff.csv`, and
 excerpts of the whole runs `runs/signoff/`. Layout figures are of the
-layouts of 45055dc, which CI rebuilds from that commit.
+layouts of a5bc103 unless a row names another commit; CI rebuilds them from
+that commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained workload, eight slices | at least 3,000 lookups per 1,000 cycles | 3,610 | bench `test=workload`, slice sign-off, 45055dc |
+| sustained workload, eight slices | at least 3,000 lookups per 1,000 cycles | 3,610 | bench `test=workload`, slice sign-off, 8c4a8f7 |
 | sustained workload, four slices | at least 2,500 | 2,606 | `scripts/four_slice.sh`, da35fdb |
-| hit latency without contention | at most 12 cycles | 10 | bench `test=latency`, 45055dc |
-| slice setup, SS, both modes | no negative slack | +0.1 ps | slice sign-off, 45055dc |
-| slice hold, all corners, both modes | no negative slack | -1.4 ps at SS on 2 endpoints (open) | slice sign-off, 45055dc |
-| top setup, SS | no negative slack | -72.2 ps on 66 endpoints, 0.97 ns in all (open) | top sign-off, 45055dc |
-| top hold, FF | no negative slack | -13.6 ps on 19 head request inputs (open) | top sign-off, 45055dc |
-| top slew | 320 ps | 322.6 ps on 2 pins (open) | top sign-off, 45055dc |
-| port registers within 5% of the period of the mean clock | sign-off's bar | 997 of 5,225 over at SS, up to 38.9 ps after the mean (open) | top sign-off, 45055dc |
-| router markers | none | 0 at both levels | flow, 45055dc |
-| clock insertion, port to every flop and SRAM pin | at most 650 ps | 572.3 ps | `make flat-timing`, 45055dc |
-| skew within a slice, SRAM pins included | at most 60 ps | 43.0 ps | `make flat-timing`, 45055dc |
-| skew across the block | at most 120 ps | 79.3 ps | `make flat-timing`, 45055dc |
+| hit latency without contention | at most 12 cycles | 10 | bench `test=latency`, slice sign-off, 8c4a8f7 |
+| slice setup, SS, both modes | no negative slack | +0.1 ps | slice sign-off, 8c4a8f7 |
+| slice hold, all corners, both modes | no negative slack | -1.4 ps at SS on 2 endpoints (open) | slice sign-off, 8c4a8f7 |
+| top setup, SS | no negative slack | -82.6 ps on 633 endpoints, 10.5 ns in all (open) | top sign-off, a5bc103 |
+| top hold, FF | no negative slack | -7.0 ps on 13 head request inputs (open) | top sign-off, a5bc103 |
+| top slew and load | 320 ps | met | top sign-off, a5bc103 |
+| port registers within 5% of the period of the mean clock | sign-off's bar | not yet read (997 of 5,225 over at 45055dc) | top sign-off, a5bc103 |
+| router markers | none | 0 at both levels | flow and sign-off `routing`, a5bc103 |
+| clock insertion, port to every flop and SRAM pin | at most 650 ps | 622.4 ps (572.3 ps at 45055dc) | `make flat-timing`, a5bc103 |
+| skew within a slice, SRAM pins included | at most 60 ps | 43.0 ps | `make flat-timing`, a5bc103 |
+| skew across the block | at most 120 ps | 95.4 ps | `make flat-timing`, a5bc103 |
 | hold buffers | under 7% of cell area | slice 3.07%; the top's not measured at this commit | `make slice-scripts top-scripts`, 45055dc |
 | SLVT share | at most 35% of cells | slice 19.7%; the top's own cells 33.0% after the ECO swap | `make slice-scripts top-scripts`, 45055dc |
-| static IR drop, slice | at most 1.0% | 0.92% VDD, 0.91% VSS | slice sign-off, 45055dc |
-| static IR drop, top | at most 2% | 6.18% VDD, 4.05% VSS (open) | top sign-off, 45055dc |
+| static IR drop, slice | at most 1.0% | 0.92% VDD, 0.91% VSS | slice sign-off, 8c4a8f7 |
+| static IR drop, top | at most 2% | 5.75% VDD, VSS not yet read (open) | top sign-off, a5bc103 |
 | static IR drop, slice and top added | at most 3% | not measured at this commit | `make top-scripts`, 45055dc |
 | static IR drop while shifting at 100 MHz, random fill | the limits above | slice 0.08% on each rail, top 0.69% VDD and 0.72% VSS (layouts of 4355334 and 9ddbae6, typical corner) | `make shift-power`, f5bb692 |
 | outline | about twice as tall as wide, at most 480,000 um2 | 488 x 959.84 um, 1.97, 468,402 um2 | `make top-check`, 45055dc |
 | slice utilization | 62% | 63.7% | `make slice-scripts`, 45055dc |
-| line and branch coverage | at least 90% | 100% and 100% | slice sign-off, 45055dc |
+| line and branch coverage | at least 90% | 100% and 100% | slice and top sign-off, 8c4a8f7 and a5bc103 |
 | mutants caught | 85% of 30, 70% of 20 in control | all but one equivalent survivor at the top (19 of 20 in control) | sign-off `mutants`, da35fdb |
 | cells, slice | 70,000 limit | 38,931 synthesized, 55,140 routed | slice flow, 45055dc |
 | cells, top | 70,000 limit | 48,642 synthesized, 153,692 routed | top flow, 45055dc |
@@ -78,17 +83,24 @@ Open, each with its figure in `signoff/pending`:
   to meet setup. An input's window between its setup share and the spine's
   hold budget is about 22 ps, and the lag buffer moves a register by about
   20 ps; three attempts each left a few endpoints within 1.5 ps outside it.
-- Top setup: the foot's `miss_ready` and BVH inputs, whose registers spread
-  along the 210 um foot strip, and paths inside the head's request ports,
-  up to -72.2 ps at SS; the slices' minimum period reads -7.4 ps under the
-  top's clock slew.
-- Top hold: -13.6 ps at FF on 19 head request inputs whose setup cannot
-  spare a delay buffer.
-- Top slew: 2 pins 2.6 ps over the limit behind an ECO hold buffer.
-- Top clocks: 997 of 5,225 port registers over the 33.3 ps limit around the mean
-  clock arrival, up to 38.9 ps in the head.
-- Top IR drop: 6.18% on VDD and 4.05% on VSS against 2%.
-- Top DRC was not run on this layout (it took most of the earlier whole runs).
+- Top setup: -82.6 ps at SS on 633 endpoints, most on the return lanes from
+  the mid station into the head, then the foot's BVH and fill inputs, paths
+  into the slices and inside the head's request ports; the slices' minimum
+  period reads -7.4 ps under the top's clock slew.
+- Top hold: -7.0 ps at FF on 13 head request inputs whose setup cannot pay a
+  delay buffer.
+- Top clock tree: the upper pairs' slice pins are clocked about 30 ps after
+  the lower pairs', because the trunk's upper nets were routed on M5 and M3
+  (`runs/top-clock-port.rst`); insertion is 622.4 ps flat, 2.4 ps over the
+  layout budget of 620 ps and within the 650 ps limit.
+- Top clocks: the port-register check was not yet read at a5bc103; at 45055dc
+  997 of 5,225 port registers were over the 33.3 ps limit.
+- Top IR drop: 5.75% on VDD and VSS not yet read on VSS against 2%. Sign-off puts each
+  slice's 119.1 mW at one node at its spine edge; wider M9 straps took VDD
+  from 6.18%, and denser or wider M8 straps broke routing.
+- Top DRC was not run on these layouts (it took most of the earlier whole runs).
+- The hold-buffer share and the slice-and-top IR sum (`make top-scripts`) and
+  the scan shift power were not rerun on the layouts of a5bc103.
 - The four-slice throughput (2,606) is under the 2,625 that the performance
   model was sized for, and a one-cycle `rst_csr_n` pulse with `clk_core`
   near `clk_csr`'s speed can let an access take an abandoned read's data
@@ -152,23 +164,24 @@ limits, the hand-off checks, the pin map of the integration notes and the
 shift power table with their bad inputs, and the flow gate of both routed levels, which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal
 placement or macro, an unconnected supply, an unrouted net, and a router
-marker or negative slack that `signoff/pending` does not list. CI of 83488cb ran for 39 minutes and failed at the early sign-off of the placed top, on the constraint check of the clock port's driver (`signoff/pending` row `mtc_top:sdc`); everything before it passed (function checks, four-slice throughput, both levels to GDS, equivalence).
+marker or negative slack that `signoff/pending` does not list. CI of 8c4a8f7 failed at the floorplan check on the end caps of the clock port's rows (allowed by name since 2800957), and CI of 0b981f0 ran 76 minutes and failed only at the top's flow gate on 6 router markers of its 2 um M8 straps, which a5bc103 takes back; on a5bc103 `make top-gate` passed.
 `make signoff` rebuilds every level from a clean checkout to GDS and runs
 the whole sign-off and the project's scripts; it runs outside CI. `make
 model` runs the Murphi models and the performance model.
 
 ## Release 1.0
 
-Release 1.0 is not signed off. Its layouts are those of 45055dc; 83488cb
-changes only simulation-only assertion flags in the slice RTL, which
-synthesis drops, and was not rebuilt here beyond CI's flow stage.
+Release 1.0 is not signed off. Its layouts are those of a5bc103, built from
+a clean state by `make top-gds`; the slice's layout is unchanged since
+83488cb.
 
 | level | verdict | run |
 |---|---|---|
-| `mtc_slice` | SIGNOFF OPEN: 27 checks pass, hold -1.4 ps on 2 endpoints open | whole run, `runs/signoff/mtc_slice.txt` |
-| `mtc_top` | SIGNOFF FAIL: 21 pass; failed gatesim (fixed in 83488cb, 24 of 24 then), clocks, sdc, levels (the slice's report predates 83488cb); open ir, slack, electrical; drc not run | run of every check but drc, `runs/signoff/mtc_top.txt` |
+| `mtc_slice` | SIGNOFF OPEN: 27 checks pass, hold -1.4 ps on 2 endpoints open | whole run at 8c4a8f7, `runs/signoff/mtc_slice.txt` |
+| `mtc_top` | run in progress: slack open, electrical failed on its stale pending row (removed), 16 checks passed so far | run of every check but drc at a5bc103, `runs/signoff/mtc_top.txt` |
 
-`make handoff` built and read back all 19 views from the layouts of 45055dc.
-The release bars (`signoff run --release`) were not run for either level:
-both have open items, which the bars do not allow, and the session's time
-went to the whole runs.
+`make handoff` built and read back all 19 views from the layouts of a5bc103,
+and `make flat-timing` gave the per-instance table (`runs/flat-timing.rst`,
+section Layout of a5bc103). The release bars (`signoff run --release`) were
+not run for either level: both have open items, which the bars do not
+allow.
