@@ -111,9 +111,9 @@ powers of the sign-off run of 45055dc; on that run's own layout it gives
      - 5.54%
      - 3.62%
      - 5 markers: the grid's M8 channel straps between pairs 0.06 um apart
-   * - M8 1.6 um, M9 2 um every 40 um (a5bc103)
-     - see the sign-off run
-     -
+   * - M8 1.6 um, M9 2 um every 40 um (a5bc103), sign-off's own run
+     - 5.75%
+     - 4.02%
      - no marker
 
 The slice's abstract pins made no difference, so they stay. The top's drop

@@ -27,8 +27,10 @@ are those of a5bc103. The slice misses hold by 1.4 ps on 2 of 29,898
 endpoints and passes every other check (whole run at 8c4a8f7; the slice's
 RTL and scripts are unchanged since 83488cb). The top, in a run of every
 check but DRC at a5bc103, misses setup by 82.6 ps on 633 endpoints and hold
-by 7.0 ps on 13, its static drop is 5.75% on VDD and VSS not yet read on VSS
-against 2%; the run's other checks were still going when this was written.
+by 7.0 ps on 13, its static drop is 5.75% on VDD and 4.02% on VSS
+against 2%, and 17 of 5,225 port registers sit up to 40.1 ps from the mean clock
+arrival against 33.3 ps at TT and FF. LVS and routing had not finished when
+this was committed.
 
 ## Results
 
@@ -48,15 +50,15 @@ that commit.
 | top setup, SS | no negative slack | -82.6 ps on 633 endpoints, 10.5 ns in all (open) | top sign-off, a5bc103 |
 | top hold, FF | no negative slack | -7.0 ps on 13 head request inputs (open) | top sign-off, a5bc103 |
 | top slew and load | 320 ps | met | top sign-off, a5bc103 |
-| port registers within 5% of the period of the mean clock | sign-off's bar | not yet read (997 of 5,225 over at 45055dc) | top sign-off, a5bc103 |
-| router markers | none | 0 at both levels | flow and sign-off `routing`, a5bc103 |
+| port registers within 5% of the period of the mean clock | sign-off's bar | 17 of 5,225 over at TT and FF, up to 40.1 ps, none at SS (997 over at 45055dc) (open) | top sign-off, a5bc103 |
+| router markers | none | 0 at both levels | flow, a5bc103 |
 | clock insertion, port to every flop and SRAM pin | at most 650 ps | 622.4 ps (572.3 ps at 45055dc) | `make flat-timing`, a5bc103 |
 | skew within a slice, SRAM pins included | at most 60 ps | 43.0 ps | `make flat-timing`, a5bc103 |
 | skew across the block | at most 120 ps | 95.4 ps | `make flat-timing`, a5bc103 |
 | hold buffers | under 7% of cell area | slice 3.07%; the top's not measured at this commit | `make slice-scripts top-scripts`, 45055dc |
 | SLVT share | at most 35% of cells | slice 19.7%; the top's own cells 33.0% after the ECO swap | `make slice-scripts top-scripts`, 45055dc |
 | static IR drop, slice | at most 1.0% | 0.92% VDD, 0.91% VSS | slice sign-off, 8c4a8f7 |
-| static IR drop, top | at most 2% | 5.75% VDD, VSS not yet read (open) | top sign-off, a5bc103 |
+| static IR drop, top | at most 2% | 5.75% VDD, 4.02% VSS (open) | top sign-off, a5bc103 |
 | static IR drop, slice and top added | at most 3% | not measured at this commit | `make top-scripts`, 45055dc |
 | static IR drop while shifting at 100 MHz, random fill | the limits above | slice 0.08% on each rail, top 0.69% VDD and 0.72% VSS (layouts of 4355334 and 9ddbae6, typical corner) | `make shift-power`, f5bb692 |
 | outline | about twice as tall as wide, at most 480,000 um2 | 488 x 959.84 um, 1.97, 468,402 um2 | `make top-check`, 45055dc |
@@ -93,9 +95,9 @@ Open, each with its figure in `signoff/pending`:
   the lower pairs', because the trunk's upper nets were routed on M5 and M3
   (`runs/top-clock-port.rst`); insertion is 622.4 ps flat, 2.4 ps over the
   layout budget of 620 ps and within the 650 ps limit.
-- Top clocks: the port-register check was not yet read at a5bc103; at 45055dc
-  997 of 5,225 port registers were over the 33.3 ps limit.
-- Top IR drop: 5.75% on VDD and VSS not yet read on VSS against 2%. Sign-off puts each
+- Top clocks: 17 of 5,225 port registers in the head over the 33.3 ps limit
+  around the mean clock arrival at TT and FF, up to 40.1 ps (997 at 45055dc).
+- Top IR drop: 5.75% on VDD and 4.02% on VSS against 2% (6.18% and 4.05% at 45055dc). Sign-off puts each
   slice's 119.1 mW at one node at its spine edge; wider M9 straps took VDD
   from 6.18%, and denser or wider M8 straps broke routing.
 - Top DRC was not run on these layouts (it took most of the earlier whole runs).
@@ -178,7 +180,7 @@ a clean state by `make top-gds`; the slice's layout is unchanged since
 | level | verdict | run |
 |---|---|---|
 | `mtc_slice` | SIGNOFF OPEN: 27 checks pass, hold -1.4 ps on 2 endpoints open | whole run at 8c4a8f7, `runs/signoff/mtc_slice.txt` |
-| `mtc_top` | run in progress: slack open, electrical failed on its stale pending row (removed), 16 checks passed so far | run of every check but drc at a5bc103, `runs/signoff/mtc_top.txt` |
+| `mtc_top` | SIGNOFF FAIL: electrical failed only on its pending row, now removed, since slew and load are met; open slack, ir, clocks; 20 checks passed (sdc 23 of 23 among them); LVS, routing, levels and goals had not finished at this commit; drc not run | run of every check but drc at a5bc103, `runs/signoff/mtc_top.txt` |
 
 `make handoff` built and read back all 19 views from the layouts of a5bc103,
 and `make flat-timing` gave the per-instance table (`runs/flat-timing.rst`,
