@@ -77,7 +77,7 @@ survivor at the top that is equivalent (a lane clock gate's enable stuck at
 `runs/mutants.rst`); the floorplan of the tall outline with its ratio and
 channel checks; clock insertion and both skew limits in flat timing; global
 routing with no overflow and detailed routing with no marker at both levels;
-every sign-off check of the slice but hold; and of the top: LVS, routing, placement, grid, equivalence, crossings, power, constraints and exceptions, and the 24 gate-level runs after the slice assertions' fix (83488cb).
+every sign-off check of the slice but hold; and of the top at a5bc103: placement, grid, equivalence, crossings, power, the constraint check with the clock port driven by the port limits' BUFx2, slew and load, exceptions, corners, parasitics, macros and the 24 gate-level runs (LVS and routing passed at 45055dc and had not finished at a5bc103).
 
 Open, each with its figure in `signoff/pending`:
 
