@@ -29,7 +29,7 @@ RTL and scripts are unchanged since 83488cb). The top, in a run of every
 check but DRC at a5bc103, misses setup by 82.6 ps on 633 endpoints and hold
 by 7.0 ps on 13, its static drop is 5.75% on VDD and 4.02% on VSS
 against 2%, and 17 of 5,225 port registers sit up to 40.1 ps from the mean clock
-arrival against 33.3 ps at TT and FF. LVS and routing had not finished when
+arrival against 33.3 ps at TT and FF. Routing had not finished when
 this was committed.
 
 ## Results
@@ -77,7 +77,7 @@ survivor at the top that is equivalent (a lane clock gate's enable stuck at
 `runs/mutants.rst`); the floorplan of the tall outline with its ratio and
 channel checks; clock insertion and both skew limits in flat timing; global
 routing with no overflow and detailed routing with no marker at both levels;
-every sign-off check of the slice but hold; and of the top at a5bc103: placement, grid, equivalence, crossings, power, the constraint check with the clock port driven by the port limits' BUFx2, slew and load, exceptions, corners, parasitics, macros and the 24 gate-level runs (LVS and routing passed at 45055dc and had not finished at a5bc103).
+every sign-off check of the slice but hold; and of the top at a5bc103: placement, grid, equivalence, crossings, power, the constraint check with the clock port driven by the port limits' BUFx2, slew and load, exceptions, corners, parasitics, macros and the 24 gate-level runs and LVS (routing passed at 45055dc and had not finished at a5bc103).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -180,7 +180,7 @@ a clean state by `make top-gds`; the slice's layout is unchanged since
 | level | verdict | run |
 |---|---|---|
 | `mtc_slice` | SIGNOFF OPEN: 27 checks pass, hold -1.4 ps on 2 endpoints open | whole run at 8c4a8f7, `runs/signoff/mtc_slice.txt` |
-| `mtc_top` | SIGNOFF FAIL: electrical failed only on its pending row, now removed, since slew and load are met; open slack, ir, clocks; 20 checks passed (sdc 23 of 23 among them); LVS, routing, levels and goals had not finished at this commit; drc not run | run of every check but drc at a5bc103, `runs/signoff/mtc_top.txt` |
+| `mtc_top` | SIGNOFF FAIL: electrical failed only on its pending row, now removed, since slew and load are met; open slack, ir, clocks; 20 checks passed (sdc 23 of 23 among them); LVS passed 7 of 7; routing, levels and goals had not finished at this commit; drc not run | run of every check but drc at a5bc103, `runs/signoff/mtc_top.txt` |
 
 `make handoff` built and read back all 19 views from the layouts of a5bc103,
 and `make flat-timing` gave the per-instance table (`runs/flat-timing.rst`,
