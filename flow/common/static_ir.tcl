@@ -108,6 +108,150 @@ dict for {name power} $watts {
 }
 puts [format "instances: %d, %.6f W" [dict size $watts] $total]
 
+# The solver draws a block instance's whole current at one node, tied to
+# every shape of its supply pins. With IR_BLOCK_SPREAD, each block instance
+# draws it instead in equal shares at the top's vias onto the top layer of
+# its supply pins: a sink cell stands at each via, the pins on that layer
+# become plain wires and the instance leaves the net.
+if {[flow_env IR_BLOCK_SPREAD 0]} {
+  set layers [dict create]
+  set pins [dict create]
+
+  # supply pins of the blocks, on their top layer
+  foreach {master mw} $block_mw {
+    foreach name [dict get $masters $master] {
+      set inst [$block findInst [dict get $insts $name]]
+      foreach rail $rails {
+        set iterm [$inst findITerm $rail]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $rail} {
+          ir_fail "$name has no pin on $rail"
+        }
+        set layer ""
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach box [$mpin getGeometry] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$layer eq "" || $level > [$layer getRoutingLevel]} {
+              set layer [$box getTechLayer]
+            }
+          }
+        }
+        set rects {}
+        set transform [$inst getTransform]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $layer} {
+              continue
+            }
+            set corners {}
+            foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+              set point [odb::new_Point $x $y]
+              $transform apply $point
+              lappend corners [$point getX] [$point getY]
+            }
+            lassign $corners x0 y0 x1 y1
+            lappend rects [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+          }
+        }
+        dict set layers [$layer getName] 1
+        dict set pins $name $rail [list $inst $iterm $layer $rects [expr {$mw * 1e-3}]]
+      }
+    }
+  }
+  if {![dict size $pins]} {
+    ir_fail "no block to spread (IR_BLOCK_MW)"
+  }
+
+  # A sink's pin is a square of the layer's width, set on the via's centre,
+  # where the solver has its node.
+  set units [$block getDbUnitsPerMicron]
+  set sink_lef [file join $out sinks.lef]
+  set stream [open $sink_lef w]
+  puts $stream "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+  foreach layer [dict keys $layers] {
+    set side [expr {[[$tech findLayer $layer] getWidth] / double($units)}]
+    foreach rail $rails {
+      set use [expr {[string match VSS* $rail] ? "GROUND" : "POWER"}]
+      puts $stream "MACRO ${rail}_sink_$layer\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE $side BY $side ;"
+      puts $stream "  PIN $rail\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER $layer ;\n        RECT 0 0 $side $side ;\n    END\n  END $rail"
+      puts $stream "END ${rail}_sink_$layer\n"
+    }
+  }
+  puts $stream "END LIBRARY"
+  close $stream
+  read_lef $sink_lef
+
+  foreach rail $rails {
+    set net [$block findNet $rail]
+
+    # vias of the rail by lower layer
+    set vias [dict create]
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        dict lappend vias [[$via getBottomLayer] getName] [$box getViaXY]
+      }
+    }
+
+    # sinks at the vias onto each block's pins
+    set applied $total
+    dict for {name rail_pins} $pins {
+      lassign [dict get $rail_pins $rail] inst iterm layer rects power
+      set bounds [$inst getBBox]
+      set points [dict create]
+      foreach point [expr {[dict exists $vias [$layer getName]] ? [dict get $vias [$layer getName]] : {}}] {
+        lassign $point x y
+        if {$x < [$bounds xMin] || $x > [$bounds xMax] || $y < [$bounds yMin] || $y > [$bounds yMax]} {
+          continue
+        }
+        foreach rect $rects {
+          lassign $rect x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            dict set points $point 1
+            break
+          }
+        }
+      }
+      set count [dict size $points]
+      if {!$count} {
+        ir_fail "$name: no $rail via onto its [$layer getName] pins"
+      }
+
+      set master [[ord::get_db] findMaster ${rail}_sink_[$layer getName]]
+      set half [expr {[$master getWidth] / 2}]
+      set share [expr {$power / $count}]
+      set index 0
+      foreach point [dict keys $points] {
+        lassign $point x y
+        set sink [odb::dbInst_create $block $master "[$inst getName].${rail}_sink_[incr index]"]
+        $sink setLocation [expr {$x - $half}] [expr {$y - $half}]
+        $sink setPlacementStatus FIRM
+        set pin [$sink findITerm $rail]
+        $pin connect $net
+        $pin setSpecial
+        set_pdnsim_inst_power -inst [$sink getName] -power $share
+      }
+      set wire [odb::dbSWire_create $net ROUTED]
+      foreach rect $rects {
+        odb::dbSBox_create $wire $layer {*}$rect STRIPE
+      }
+      $iterm disconnect
+      set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+      set applied [expr {$applied - $power + $share * $count}]
+      puts [format "%s: %d %s sinks at %.9f W" $name $count $rail $share]
+    }
+    if {abs($applied - $total) > 1e-9} {
+      ir_fail [format "%s: %.9f W applied against %.9f W" $rail $applied $total]
+    }
+    puts [format "%s: %.6f W applied" $rail $applied]
+  }
+}
+
 # Each rail is fed at its sources alone. The solver feeds a net over all its
 # block pins, and a slice's pins span whole M6 straps, so the pins become
 # plain wires and one new pin holds a square of strap width at each source.
