@@ -25,6 +25,7 @@ EQ_REF_CMD = $(SYNTH_TOOL) ref --threads $(TOOL_THREADS)
 
 # options of laypnr's own, sourced by the flow scripts of both levels
 PNR_HOOKS := $(TOOLS_DIR)/pnr_hooks.tcl
+PNR_ECO_HOOKS := $(TOOLS_DIR)/pnr_eco_hooks.tcl
 
 # timer of the flow gate's sessions: OpenROAD itself, on the DEF
 # laypnr timed output ports against the reference pins of their budgets 20 ps
