@@ -9,6 +9,9 @@ flow_read_sdc
 set_propagated_clock [all_clocks]
 set_dont_use [flow_env FLOW_DONT_USE]
 flow_hook loaded
+if {[flow_env TOP_ECO_HOOKS] ne ""} {
+  source [flow_env TOP_ECO_HOOKS]
+}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 flow_report eco_start
@@ -127,6 +130,10 @@ puts "SLVT cells swapped to LVT: [llength $swapped]"
 set eco_root_late [flow_env TOP_ECO_ROOT_LATE 40]
 set eco_root_early [flow_env TOP_ECO_ROOT_EARLY 28]
 set eco_pad_step 25.0
+# The mid station's return lane registers serve no port. Their wires to the
+# head are the spine's longest, and their inputs from the slices have slack,
+# so their gates lose every pad buffer and get none.
+set eco_early_roots {u_mid.gen_return*}
 set direct_nets {}
 foreach name {head mid_upper mid_lower foot} {
   dict set direct_nets $name [$block findNet clk_tap_${name}_direct_net]
@@ -146,8 +153,9 @@ foreach root [pad_root_list $direct_nets] {
   } else {
     set head_net [$block findNet $net]
   }
-  if {$offset > $eco_root_late} {
-    set count [expr {int(floor(($offset - $eco_root_late) / $eco_pad_step)) + 1}]
+  set early [string match $eco_early_roots $driver]
+  if {$offset > $eco_root_late || $early} {
+    set count [expr {$early ? 8 : int(floor(($offset - $eco_root_late) / $eco_pad_step)) + 1}]
     set before [llength $trimmed]
     while {$count > 0} {
       set source [$head_net getFirstOutput]
@@ -157,7 +165,7 @@ foreach root [pad_root_list $direct_nets] {
       lappend trimmed [$pad getName]
       incr count -1
     }
-    puts [format "root %s: %.1f ps late, pad buffers to take out %d" $name $offset \
+    puts [format "root %s: %+.1f ps against the mean, pad buffers to take out %d" $name $offset \
       [expr {[llength $trimmed] - $before}]]
   } elseif {$offset < -$eco_root_early} {
     lappend added [list $name $driver_inst $head_net]
@@ -372,6 +380,7 @@ foreach inst $unchanged {
 global_route -end_incremental
 detailed_route -output_drc [flow_path reports/eco_drc.rpt] -bottom_routing_layer $min_layer \
   -top_routing_layer $max_layer
+flow_hook eco_routed
 filler_placement [flow_env FLOW_FILL_CELLS]
 check_placement
 

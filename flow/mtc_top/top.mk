@@ -44,7 +44,7 @@ TOP_SETTINGS = TOP_WIDTH=$(TOP_WIDTH) TOP_HEIGHT=$(TOP_HEIGHT) TOP_SPINE_WIDTH=$
 TOP_CTS_SETTINGS = TOP_TRUNK_STEP=$(TOP_TRUNK_STEP)
 TOP_ROUTE_SETTINGS = TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 TOP_ECO_SETTINGS = TOP_ECO_SLVT_SHARE=$(TOP_ECO_SLVT_SHARE) TOP_ECO_SWAP_SLACKS="$(TOP_ECO_SWAP_SLACKS)" \
-  TOP_ECO_KEEP_SLACK=$(TOP_ECO_KEEP_SLACK)
+  TOP_ECO_KEEP_SLACK=$(TOP_ECO_KEEP_SLACK) TOP_ECO_HOOKS=$(PNR_ECO_HOOKS)
 TOP_ENV = FLOW_OUT=$(TOP_OUT) FLOW_PLATFORM=$(ASAP7_DIR) FLOW_SDC=$(TOP_SDC) \
   FLOW_LEFS="$(ASAP7_LEFS) $(TOP_SLICE_LEF)" FLOW_LIBS_SS="$(ASAP7_LIBS_SS) $(TOP_SLICE_LIB)" \
   FLOW_DONT_USE="$(ASAP7_DONT_USE)" FLOW_TAP_CELL=TAPCELL_ASAP7_75t_R \
@@ -78,7 +78,7 @@ $(eval $(call top_key,global_route,$(TOP_OUT)/keys/cts.key $(TOP_COMMON) $(PNR_H
   $(TOP_DIR)/global_route.tcl $(TOP_DIR)/clock_report.tcl,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_key,route,$(TOP_OUT)/keys/global_route.key $(TOP_COMMON) $(PNR_HOOKS) \
   $(TOP_DIR)/route.tcl $(TOP_DIR)/clock_report.tcl,$(TOP_ROUTE_SETTINGS)))
-$(eval $(call top_key,eco,$(TOP_OUT)/keys/route.key $(TOP_COMMON) $(PNR_HOOKS) \
+$(eval $(call top_key,eco,$(TOP_OUT)/keys/route.key $(TOP_COMMON) $(PNR_HOOKS) $(PNR_ECO_HOOKS) \
   $(TOP_DIR)/eco.tcl $(TOP_DIR)/clock_report.tcl,$(TOP_ECO_SETTINGS)))
 
 .PHONY: top-always top-synth top-floorplan top-place top-picture top-congestion top-cts \
