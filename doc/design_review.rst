@@ -204,13 +204,19 @@ run is named by its plusarg (``test=NAME``).
    * - T5
      - serious, open
      - The top's static drop was 5.54% on VDD and 7.08% on VSS against 2%.
-     - Not fixed. Sign-off's per-wire currents show each slice's 119.1 mW
-       entering the top's analysis at one node at its spine edge, and 11 mA
-       along 1.6 um M9 straps near the bumps. M9 straps of 2 um, the
-       technology's maximum, took VDD to 5.75% (a5bc103); M8 straps every
-       10 um broke routing in the head, and 2 um M8 straps left the grid's
-       channel straps too close (run record Top: clock port driver, trunk
-       layers and the upper supply straps).
+     - Not fixed. The solver ties each slice's 119.1 mW through 1 mOhm to
+       every shape of the slice's supply pins, so the slice acts as one
+       shorted node, and 11 mA run along 1.6 um M9 straps near the bumps.
+       M9 straps of 2 um, the technology's maximum, took VDD to 5.75%
+       (a5bc103); M8 straps every 10 um broke routing in the head, and 2 um
+       M8 straps left the grid's channel straps too close (run record Top:
+       clock port driver, trunk layers and the upper supply straps). With
+       each slice's power drawn at its 408 crossings instead, the drop is
+       9.85% and 10.08%, worst at the slices' outer M6 straps, whose M7
+       straps end short of the nearest M8 strap; the top's own cells alone
+       reach 4.1% at the bottom edge (run record Top: repair on extracted
+       wires and the mid station's return lane clock). M8 straps at the
+       slices' edges were not tried.
      - ``ir`` of the top's sign-off
    * - T6
      - moderate, open

@@ -406,6 +406,50 @@ used. A dash means the run did not reach that figure.
      - -
      - -
      - -
+   * - top-eco-repair, repair on extracted wires
+     - f7faf17 (draft)
+     - top
+     - ECO, sign-off slack
+     - -77.1
+     - -6.13
+     - +6.1
+     - 0
+     - -
+     - 468,402
+     - -
+   * - top-eco-repair, 30 ps margin, lane 0 unpadded
+     - f7faf17 (draft)
+     - top
+     - ECO, sign-off slack
+     - -77.5
+     - -6.89
+     - +11.4
+     - 0
+     - -
+     - 468,402
+     - -
+   * - top-eco-repair, 30 ps margin, mid gates unpadded
+     - f7faf17 (draft)
+     - top
+     - ECO, sign-off slack
+     - -67.4
+     - -3.38
+     - +6.8
+     - 0
+     - -
+     - 468,402
+     - -
+   * - top-eco-repair, 5 ps margin, mid gates unpadded
+     - dc2c113
+     - top
+     - ECO, sign-off slack
+     - -67.0
+     - -2.40
+     - +9.6
+     - 0
+     - 0
+     - 468,402
+     - -
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
@@ -440,4 +484,7 @@ Records
   slice's input window, and the top's ECO stage.
 - ``top-clock-port.rst``: the clock port's driver and first buffer, the
   trunk's routing layers, the upper supply straps and the ECO's hold buffers.
+- ``top-eco-repair.rst``: repair on extracted wires in the ECO stage, the mid
+  station's return lane clock, and the top's drop with each slice's power
+  drawn at its crossings.
 - ``signoff/``: excerpts of the whole sign-off runs of both levels.
