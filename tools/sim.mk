@@ -59,6 +59,37 @@ bench-bad:
 	fi; \
 	echo "bench-bad: the latency run fails on the late return arbiter, as it must"
 
+# The collide run against a head whose port 3 lane also takes port 1's selects and valid bits, so
+# that slice 3 sends the first of the two rays on one key on ports 1 and 3 at once. Bench seed
+# 62305 gives ports 1 and 3 the same first ray tag, so the copy on port 3 matches that port's own
+# open lookup and passes the tag check. The run must fail, and first on the check that a slice
+# returns on one port a cycle.
+BENCH_DOUBLE_DIR ?= build/bench_bad_double
+BENCH_DOUBLE_HEAD := tests/cases/head_return_copy.sv
+BENCH_DOUBLE_SEED := 62305
+BENCH_DOUBLE_MESSAGE := slice [0-9]* returns on ports [0-9]* and [0-9]* in one cycle
+
+.PHONY: bench-bad-double
+bench-bad-double:
+	cd $(SIM_ROOT) && rm -rf $(BENCH_DOUBLE_DIR) && $(PYTHON) scripts/bench_lists.py $(BENCH_DESIGN) $(BENCH_DOUBLE_DIR)
+	cd $(SIM_ROOT) && sed -i 's|^rtl/mtc_head\.sv$$|$(BENCH_DOUBLE_HEAD)|' $(BENCH_DOUBLE_DIR)/files.f
+	@cd $(SIM_ROOT) && grep -qx '$(BENCH_DOUBLE_HEAD)' $(BENCH_DOUBLE_DIR)/files.f \
+	  || { echo "FAIL bench-bad-double: no head to replace in the bench's files"; exit 1; }
+	@cd $(SIM_ROOT) && run=$$(grep -m 1 '^+test=collide ' $(BENCH_DOUBLE_DIR)/runs.txt) \
+	  || { echo "FAIL bench-bad-double: no collide run in $(BENCH_DESIGN)"; exit 1; }; \
+	if $(SIM_TOOL) sim -f $(BENCH_DOUBLE_DIR)/files.f --top $$(cat $(BENCH_DOUBLE_DIR)/top.txt) \
+	    --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --seed 1 $$run +seed=$(BENCH_DOUBLE_SEED) \
+	    > $(BENCH_DOUBLE_DIR)/collide.log 2>&1; then \
+	  echo "FAIL bench-bad-double: the collide run passed on the head that copies port 1 onto port 3"; exit 1; \
+	fi; \
+	first=$$(grep -m 1 '^ERROR' $(BENCH_DOUBLE_DIR)/collide.log); \
+	echo "$$first"; \
+	if ! echo "$$first" | grep -q '$(BENCH_DOUBLE_MESSAGE)'; then \
+	  tail -n 5 $(BENCH_DOUBLE_DIR)/collide.log; \
+	  echo "FAIL bench-bad-double: the collide run failed, but not first on one slice returning on two ports"; exit 1; \
+	fi; \
+	echo "bench-bad-double: the collide run fails on one slice returning on two ports, as it must"
+
 # every installed tool that the build calls
 .PHONY: tools-check
 tools-check:
