@@ -42,7 +42,7 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci: ci-function ci-flow ci-equiv ci-early ci-checks
 
-# both levels' function checks side by side, then the four-slice throughput and the bench's bad case
+# both levels' function checks side by side, then the four-slice throughput and the bench's bad cases
 ci-function:
 	mkdir -p $(BUILD)
 	signoff run signoff/mtc_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function \
@@ -53,7 +53,7 @@ ci-function:
 	tail -25 $(BUILD)/ci_top_function.log; tail -25 $(BUILD)/ci_slice_function.log; \
 	test $$top = 0 && test $$slice = 0
 	scripts/four_slice.sh
-	$(MAKE) bench-bad
+	$(MAKE) bench-bad bench-bad-double
 
 # both levels to GDS
 # Each level runs alone, on the thread count that its recorded runs used, so
