@@ -13,6 +13,8 @@ VERILATOR_BENCH_DIR ?= build/bench
 .PHONY: bench-four-state bench-verilator
 
 # four-state runs, in which an unknown control output after reset fails the bench
+# The simulator's --seed does not reach the bench's own generator, so each seed is also given as
+# +seed; before that, both seeds ran the same bench.
 FOUR_STATE_SIM = $(SIM_TOOL) sim -f $(FOUR_STATE_DIR)/files.f --top $$(cat $(FOUR_STATE_DIR)/top.txt) \
   --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 
@@ -22,7 +24,7 @@ bench-four-state:
 	  || { tail -n 20 $(FOUR_STATE_DIR)/build.log; exit 1; }
 	cd $(SIM_ROOT) && status=0; for seed in $(BENCH_SEEDS); do \
 	  scripts/bench_runs.sh $(FOUR_STATE_DIR) seed$$seed $(FOUR_STATE_SIM) \
-	    --cache $(FOUR_STATE_DIR)/cache --seed $$seed || status=1; \
+	    --cache $(FOUR_STATE_DIR)/cache --seed $$seed +seed=$$seed || status=1; \
 	done; exit $$status
 
 # two-state runs, built as the sign-off bench check builds them
