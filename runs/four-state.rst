@@ -3,7 +3,8 @@ Unknown control outputs in four-state simulation
 
 The bench passed all 12 runs in the two-state simulator but failed 10 of 12 in
 the four-state simulator on commit 200142c (``make bench-four-state``, seeds 1
-and 2)::
+and 2; until c664ca7 the simulator's seed did not reach the bench, so both
+seeds ran the same bench)::
 
     ERROR at 181.485 ns: unknown control output: req_ready 1111 rsp_valid 000x miss_valid 0 fill_ready 1 bvh_in_ready 1 bvh_out_valid 0
     ERROR at 268.398 ns: STATUS read 0000000X, expected 00000000
