@@ -87,7 +87,7 @@ Changes
      - 158
      - -2.40
      - -35.7 (77)
-     - not timed (TT +9.6)
+     - +6.8
 
 The margin of 30 ps was meant to cover the router's lower capacitance. It
 gained nothing, because the repair's rounds were mostly undone: most of their
