@@ -383,6 +383,52 @@ inside the spine. At FF hold misses by 14.0 ps inside the spine, and across
 the slice edges it is met, the least +6.5 ps into ``gen_slice[2]``. These
 paths were not traced further.
 
+Layout of dc2c113
+-----------------
+
+``make flat-timing`` on the layouts of dc2c113 (the ECO's repair on
+extracted wires, and no pad buffers on the mid station's return lane gates),
+four sessions on four threads, 16 to 18 s and 2.9 GB a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - unconstrained
+   * - func SS
+     - -65.8
+     - -2,929.9
+     - +18.4
+     - 31
+   * - func FF
+     - +79.0
+     - 0.0
+     - +5.5
+     - 31
+   * - shift SS
+     - -7.4
+     - -8.0
+     - +18.4
+     - 31
+   * - shift FF
+     - +304.7
+     - 0.0
+     - +5.5
+     - 31
+
+Insertion is 622.4 ps as before. Skew across the block is 111.6 ps (limit
+120), up from 95.4 ps, since the unpadded mid station lanes now hold the
+spine's earliest sinks (510.8 ps); within a slice it is 42.9 ps. Hold is met
+everywhere: across the slice edges the least is +5.5 ps into ``gen_slice[2]``
+at FF, and inside the spine +5.7 ps. At SS setup misses on paths into
+``gen_slice[0]`` by 51.6 ps and into ``gen_slice[7]`` by 38.1 ps, out of
+``gen_slice[2]`` by 15.5 ps, inside the slices by 6.7 ps (the slice view's
+own paths under the top's clock, the minimum period item of the top's
+sign-off) and inside the spine by 65.8 ps, the top's sign-off paths.
+
 Findings
 --------
 

@@ -450,6 +450,17 @@ used. A dash means the run did not reach that figure.
      - 0
      - 468,402
      - -
+   * - flat-timing, dc2c113
+     - dc2c113
+     - top with slices
+     - flat timing
+     - -65.8
+     - -2.93
+     - +5.5
+     - -
+     - -
+     - -
+     - -
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
