@@ -98,6 +98,16 @@ the mid station's lanes kept 8.5 to 23.5 ps of setup on the chosen trial.
 What is left
 ------------
 
+The whole run of the chosen layout (dc2c113) traded the port registers for
+setup: sign-off's port-register check, which measures each register on a
+port path against the mean clock arrival of all registers, found 502 of
+5,225 over at SS, 229 at TT and 176 at FF (none, 17 and 17 at a5bc103). The
+unpadded mid station lanes hold about 2,950 registers, clocked 22 to 47 ps
+earlier than before, and the mean moved with them, away from the head's port
+registers, which were late already (worst ``u_head.gen_port[3].u_port.first_valid``,
+43.1 ps after the mean at FF against 33.3 ps). Taking pads off the head's
+port roots, or clocking only part of the lanes early, was not tried.
+
 On the chosen trial the worst ends are no longer on the return lanes: the
 enable of the foot's BVH clock gate (-67.0 ps), behind the BVH input, whose
 clock leads the gate's registers by the tree below it; the miss credit
