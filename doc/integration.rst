@@ -287,8 +287,9 @@ Supply
 ------
 
 The block has one supply pair, ``VDD`` and ``VSS``, and takes its supply on
-M9 only. Its mesh has horizontal M8 straps and vertical M9 straps of 1.6 um,
-40 um apart for each rail, across the outline. Vertical M7 straps over the
+M9 only. Its mesh has horizontal M8 straps of 1.6 um, 20 um apart for each
+rail, and vertical M9 straps of 2 um, 40 um apart for each rail, across the
+outline. Vertical M7 straps over the
 slices join M8 to the slices' M6 supply straps, in ``VDD`` and ``VSS`` pairs
 at the same slice coordinates in every instance (the specification, section
 Power). The table is generated with the pin tables, from the same DEF. Its
@@ -306,9 +307,9 @@ Feed points
 ~~~~~~~~~~~
 
 The parent's grid must feed every M9 strap with a bump every 40 um along it,
-with the ``VSS`` rows midway between the ``VDD`` rows, as the drop analysis
-assumes. The positions are in the block's coordinates, so the parent places
-the block where its own bumps meet them.
+each bump on a crossing of its M9 strap with an M8 strap of the same rail, as
+the drop analysis assumes. The positions are in the block's coordinates, so
+the parent places the block where its own bumps meet them.
 
 .. list-table::
    :header-rows: 1
@@ -316,22 +317,25 @@ the block where its own bumps meet them.
 
    * - rail
      - columns (the M9 straps)
-     - rows
+     - rows (on M8 straps of the rail)
      - bumps
    * - ``VDD``
      - x = 6 + 40 i um, i = 0 to 12
-     - y = 30 + 40 j um, j = 0 to 22
-     - 299
+     - y = 24.27 + 40 j um, j = 0 to 23
+     - 312
    * - ``VSS``
      - x = 26 + 40 i um, i = 0 to 11
-     - y = 30 + 40 j um, j = 0 to 22
+     - y = 34.27 + 40 j um, j = 0 to 22
      - 276
 
-Both rails have a row 30 um above the bottom edge, near the foot's cells.
-The VSS straps on M9 begin 23.47 um up, so no VSS row can stand lower. ``flow/mtc_top/bumps.py`` prints these positions as the top's
-sign-off supply table, with each bump fed at three points 6 um apart along
-its strap under a 16 um pad, and the top's sign-off configuration holds that
-table for this outline.
+The M8 straps alternate every 10 um from 4.27 um up, VDD first. The lowest
+crossings of each rail (4.27 and 14.27 um) take no bump, since a 16 um pad
+there would overhang the bottom edge, and the top row of each rail keeps its
+pad inside the die. ``flow/mtc_top/bumps.py`` prints these positions as the
+top's sign-off supply table, with each bump fed at three points 6 um apart
+along its strap under a 16 um pad (a point beyond the end of the strap is
+left out), and the top's sign-off configuration holds that table for this
+outline.
 
 Static drop
 ~~~~~~~~~~~

@@ -452,11 +452,14 @@ Power
 The slice grid uses M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top adds M8 and M9 meshes fed from bump positions on M9, and sparse
 vertical M7 straps over the slices that join M8 to every M6 strap of every
-slice, whatever a pair's position. Each rail has a bump every 40 um along
-each of its M9 straps, which stand 40 um apart. Both rails' rows start 30 um
-above the bottom edge, near the foot's cells, since the VSS straps on M9 begin
-23.47 um up. At 80 um along every other strap the top dropped 7.6% on VDD and
-8.1% on VSS, most of it in the M8 and M9 spread between bumps. The M7 straps stand at fixed positions in
+slice, whatever a pair's position. M8 has a 1.6 um strap of each rail every
+20 um and M9 a 2 um strap of each rail every 40 um. Each rail has a bump
+every 40 um along each of its M9 straps, standing on a crossing with an M8
+strap of the same rail (VDD rows from 24.27 um up, VSS rows from 34.27 um),
+so that a bump's current goes straight down its via stack. At 80 um along
+every other strap the top dropped 7.6% on VDD and 8.1% on VSS, most of it in
+the M8 and M9 spread between bumps; with M8 every 40 um and both rails' rows
+at 30 um, off the M8 straps, it dropped 5.75% on VDD and 4.02% on VSS. The M7 straps stand at fixed positions in
 slice coordinates, mirrored with the slice, so each slice is fed at the same
 points of its M6 straps in every placement. The static IR drop limit of 3% per
 rail is shared out as 1.0% inside a slice and 2.0% at the top. Because the

@@ -2,10 +2,16 @@
 """Print the top's [power] table of supply bumps for signoff/mtc_top.toml.
 
 Each rail has a bump every 40 um along every M9 strap of its net (VDD straps
-at x = 6 + 40k, VSS at 26 + 40k). Both rails' rows start 30 um above the
-bottom edge, within reach of the foot's cells, because the VSS straps on M9
-begin 23.47 um up and a row lower down would lie off them. A bump is
-fed at three points 6 um apart along its strap, under a 16 um pad.
+at x = 6 + 40k, VSS at 26 + 40k). Each bump stands where its M9 strap crosses
+an M8 strap of the same net, so that its current goes down the via stack
+under it and does not run along the 2 um M9 strap first. The M8 straps
+alternate every 10 um from y = 4.27 um, VDD first (the rows start 0.27 um up
+and the grid's M8 offset is 4 um). VDD rows stand at 24.27 + 40k and VSS
+rows at 34.27 + 40k, since a 16 um pad at 4.27 or 14.27 um would overhang
+the die's bottom edge, and the top row of each rail keeps its pad inside the
+die. A bump is fed at three points 6 um apart along its strap, under a 16 um
+pad; a point beyond the end of its strap (VDD 3.47 to 945.07 um, VSS 13.47
+to 955.07 um, from the outermost M8 straps of the net) is left out.
 """
 
 import argparse
@@ -14,13 +20,21 @@ PITCH = 40.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
 
 
-def points(columns, rows):
-    return [(x, y + offset) for x in columns for y in rows for offset in PAD_POINTS]
+# where the M9 straps of each net begin and end, um
+STRAP_SPAN = {"VDD": (3.47, 945.07), "VSS": (13.47, 955.07)}
+# the M8 straps of each net: first crossing, um
+M8_FIRST = {"VDD": 24.27, "VSS": 34.27}
+
+
+def points(net, columns, rows):
+    low, high = STRAP_SPAN[net]
+    return [(x, y + offset) for x in columns for y in rows for offset in PAD_POINTS
+            if low <= y + offset <= high]
 
 
 def table(net, feeds):
     lines = [f"sources.{net} = ["]
-    entries = [f'["M9", {x:.1f}, {y:.1f}]' for x, y in feeds]
+    entries = [f'["M9", {x:.1f}, {y:.2f}]' for x, y in feeds]
     for start in range(0, len(entries), 6):
         lines.append("  " + ", ".join(entries[start:start + 6]) + ",")
     lines.append("]")
@@ -35,11 +49,14 @@ def main():
 
     vdd_columns = [6.0 + PITCH * index for index in range(int((args.width - 6.0) // PITCH) + 1)]
     vss_columns = [26.0 + PITCH * index for index in range(int((args.width - 26.0) // PITCH) + 1)]
-    vdd_rows = [30.0 + PITCH * index for index in range(int((args.height - 40.0) // PITCH) + 1)]
-    vss_rows = [30.0 + PITCH * index for index in range(int((args.height - 40.0) // PITCH) + 1)]
+    rows = {}
+    for net in ("VDD", "VSS"):
+        high = min(STRAP_SPAN[net][1], args.height - 8.0)
+        rows[net] = [M8_FIRST[net] + PITCH * index
+                     for index in range(int((high - M8_FIRST[net]) // PITCH) + 1)]
     print('[power]\nmode = "func"')
-    print(table("VDD", points(vdd_columns, vdd_rows)))
-    print(table("VSS", points(vss_columns, vss_rows)))
+    print(table("VDD", points("VDD", vdd_columns, rows["VDD"])))
+    print(table("VSS", points("VSS", vss_columns, rows["VSS"])))
 
 
 if __name__ == "__main__":

@@ -13,10 +13,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 2.0
 # M8 and M9 carry only power, at 0.4 ohm a square. M9 takes the 2 um that
 # the technology allows. At 2 um on M8 the grid's channel straps between
-# pairs stood 0.06 um apart, and with an M8 strap every 10 um the router
-# still had 15,774 violations after its second pass, so M8 keeps 1.6 um
-# every 40 um.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 4.0
+# pairs stood 0.06 um apart, so M8 keeps 1.6 um. The current from a bump
+# runs along M8 to the M7 straps, so M8 has a strap of each net every 20 um
+# (every 40 um gave 5.75% of drop on VDD at sign-off). An earlier grid with
+# 2 um straps on both M8 and M9 every 10 um left 15,774 router violations
+# in the head after the second pass.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 18.0 -pitch 40.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
