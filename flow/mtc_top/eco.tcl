@@ -173,6 +173,230 @@ foreach root [pad_root_list $direct_nets] {
   }
 }
 
+# useful skew at the roots
+# A root moves by one pad buffer: eco_pad_step later or earlier at the slow
+# corner, and by the pad's measured delay at the fast one. Each root is
+# judged by the worst setup slack at its inputs (an ICG's enable counts as
+# an input, since the pad goes ahead of the gate) and at the paths that it
+# launches. A pad more gives the inputs the step and takes it from the
+# launched paths; an input whose hold then falls under eco_skew_margin is
+# charged the hold buffers that the hold repair below would give it (10 ps
+# of hold for 25 ps of setup each, three at most). A pad less does the
+# reverse, and is taken only where the launched paths keep the margin of
+# hold without buffers, since their ends lie in other roots. A move is made
+# where it raises the worse of the two by eco_skew_gain, and only at roots
+# where the worse is under eco_skew_need, so that slack that no path misses
+# is left where it is. Paths between
+# registers of one root count too, though a move leaves them as they are,
+# so the judgement errs on the side of not moving.
+# Roots with port registers: sign-off holds port registers within 5% of the
+# period (33.3 ps) of the mean clock arrival. A move may not take a root
+# beyond eco_port_window of the spine's mean, counting the mean's own shift
+# from every move of this stage, unless it brings the root nearer; a root
+# beyond the window after the moves takes a pad less, or one more, where
+# the worse of its slacks stays above the design's worst setup slack.
+# The step is off unless TOP_ECO_USEFUL_SKEW is 1: on the routed top of
+# dc2c113 it took sign-off's worst setup slack from -67.0 to -72.5 ps at SS,
+# since the later mean made the input paths into the roots that stayed later
+# too (runs/top-useful-skew.rst).
+set eco_useful_skew [flow_env TOP_ECO_USEFUL_SKEW 0]
+set eco_skew_margin [flow_env TOP_ECO_SKEW_MARGIN 5]
+set eco_skew_gain [flow_env TOP_ECO_SKEW_GAIN 5]
+set eco_skew_need [flow_env TOP_ECO_SKEW_NEED 10]
+set eco_port_window [flow_env TOP_ECO_PORT_WINDOW 28]
+set port_set [dict create]
+foreach inst [flow_port_registers] {
+  dict set port_set [$inst getName] 1
+}
+
+proc pin_slacks {name pin} {
+  set found [get_pins -quiet $name/$pin]
+  if {![llength $found]} {
+    return {}
+  }
+  set setup [get_property $found slack_max]
+  set hold [get_property $found slack_min]
+  if {$setup eq "" || $setup eq "INF"} {
+    set setup 1e9
+  }
+  if {$hold eq "" || $hold eq "INF"} {
+    set hold 1e9
+  }
+  return [list $setup $hold]
+}
+
+# worst setup and hold at the root's inputs and at the paths that it
+# launches, and the inputs' worst setup after a pad more (with hold buffers)
+proc root_slacks {registers gate step_slow step_fast margin} {
+  set in_setup 1e9
+  set in_hold 1e9
+  set out_setup 1e9
+  set out_hold 1e9
+  set in_later 1e9
+  set pins {}
+  foreach inst $registers {
+    foreach pin {D SI} {
+      lappend pins [$inst getName] $pin
+    }
+  }
+  if {$gate ne ""} {
+    lappend pins $gate ENA
+  }
+  foreach {name pin} $pins {
+    set slacks [pin_slacks $name $pin]
+    if {![llength $slacks]} continue
+    lassign $slacks setup hold
+    set in_setup [expr {min($in_setup, $setup)}]
+    set in_hold [expr {min($in_hold, $hold)}]
+    set later [expr {$setup + $step_slow}]
+    set short [expr {$margin - ($hold - $step_fast)}]
+    if {$short > 0} {
+      set buffers [expr {int(ceil($short / 10.0))}]
+      set later [expr {$buffers > 3 ? -1e9 : $later - 25.0 * $buffers}]
+    }
+    set in_later [expr {min($in_later, $later)}]
+  }
+  foreach inst $registers {
+    foreach pin {Q QN} {
+      set slacks [pin_slacks [$inst getName] $pin]
+      if {![llength $slacks]} continue
+      lassign $slacks setup hold
+      set out_setup [expr {min($out_setup, $setup)}]
+      set out_hold [expr {min($out_hold, $hold)}]
+    }
+  }
+  return [list $in_setup $in_hold $out_setup $out_hold $in_later]
+}
+
+# the pad buffers ahead of a root, nearest first
+proc root_pads {head_net} {
+  set pads {}
+  while {1} {
+    set source [$head_net getFirstOutput]
+    if {$source eq "NULL" || ![regexp {^clk_(re)?pad_} [[$source getInst] getName]]} break
+    set pad [$source getInst]
+    lappend pads $pad
+    set head_net [[$pad findITerm A] getNet]
+  }
+  return $pads
+}
+
+# the pad's delay at the fast corner, from the pads in the tree
+set fast_delays {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_(re)?pad_} [$inst getName]]} continue
+  set name [$inst getName]
+  lappend fast_delays [expr {[get_property [get_pins $name/Y] arrival_min_rise] \
+    - [get_property [get_pins $name/A] arrival_min_rise]}]
+}
+set eco_pad_fast [expr {[llength $fast_delays] ? [tcl::mathop::+ {*}$fast_delays] / [llength $fast_delays] : 12.0}]
+puts [format "pad buffer: %.1f ps at the slow corner as taken, %.1f ps at the fast one, mean of %d" \
+  $eco_pad_step $eco_pad_fast [llength $fast_delays]]
+set design_wns [sta::worst_slack -max]
+
+set moved [dict create]
+foreach name $trimmed {
+  dict set moved $name 1
+}
+set moved_roots [dict create]
+foreach entry $added {
+  dict set moved_roots [lindex $entry 0] 1
+}
+set shift_registers 0.0
+set skew_roots {}
+foreach root [pad_root_list $direct_nets] {
+  lassign $root name driver net registers
+  set driver_inst [$block findInst $driver]
+  set gate ""
+  if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+    set head_net [[$driver_inst findITerm CLK] getNet]
+    set gate $driver
+  } else {
+    set head_net [$block findNet $net]
+  }
+  set pads [root_pads $head_net]
+  set taken 0
+  foreach pad $pads {
+    if {[dict exists $moved [$pad getName]]} {
+      incr taken
+    }
+  }
+  if {$taken} {
+    set shift_registers [expr {$shift_registers - $taken * [llength $registers]}]
+    continue
+  }
+  if {[dict exists $moved_roots $name]} {
+    set shift_registers [expr {$shift_registers + [llength $registers]}]
+    continue
+  }
+  if {[string match $eco_early_roots $driver] || !$eco_useful_skew} continue
+  set ports 0
+  foreach inst $registers {
+    if {[dict exists $port_set [$inst getName]]} {
+      incr ports
+    }
+  }
+  set offset [expr {[mean_arrival $registers] - $spine_mean}]
+  set slacks [root_slacks $registers $gate $eco_pad_step $eco_pad_fast $eco_skew_margin]
+  lassign $slacks in_setup in_hold out_setup out_hold in_later
+  set worst [expr {min($in_setup, $out_setup)}]
+  set later [expr {min($in_later, $out_setup - $eco_pad_step)}]
+  set earlier [expr {min($in_setup - $eco_pad_step, $out_setup + $eco_pad_step)}]
+  set step 0
+  if {$worst >= $eco_skew_need} {
+  } elseif {$later >= $worst + $eco_skew_gain} {
+    set step 1
+  } elseif {$earlier >= $worst + $eco_skew_gain && $out_hold - $eco_pad_fast >= $eco_skew_margin
+      && [llength $pads]} {
+    set step -1
+  }
+  if {$step != 0} {
+    set shift_registers [expr {$shift_registers + $step * [llength $registers]}]
+  }
+  lappend skew_roots [list $name $driver_inst $head_net $pads $registers $ports $offset $step \
+    $slacks $worst $later $earlier]
+}
+# the spine's mean after every move, and the port registers' window
+set mean_shift [expr {$eco_pad_step * $shift_registers / [llength $spine_registers]}]
+set later_roots {}
+foreach entry $skew_roots {
+  lassign $entry name driver_inst head_net pads registers ports offset step slacks worst later earlier
+  lassign $slacks in_setup in_hold out_setup out_hold in_later
+  set still [expr {$offset - $mean_shift}]
+  set after [expr {$still + $step * $eco_pad_step}]
+  if {$ports && $step != 0 && abs($after) > $eco_port_window && abs($after) > abs($still)} {
+    set step 0
+    set after $still
+  }
+  if {$ports && $step == 0 && $after > $eco_port_window && [llength $pads]
+      && $earlier >= $design_wns + $eco_skew_margin && $out_hold - $eco_pad_fast >= $eco_skew_margin} {
+    set step -1
+    set after [expr {$still - $eco_pad_step}]
+  } elseif {$ports && $step == 0 && $after < -$eco_port_window && $later >= $design_wns + $eco_skew_margin} {
+    set step 1
+    set after [expr {$still + $eco_pad_step}]
+  }
+  puts [format "root %s: %+.1f ps against the mean, %+.1f after the moves, %d port registers; setup in %.1f out %.1f (a pad more %.1f, less %.1f), hold in %.1f out %.1f; pad buffers %+d" \
+    $name $offset $after $ports $in_setup $out_setup $later $earlier $in_hold $out_hold $step]
+  if {$ports && abs($after) > $eco_port_window} {
+    puts [format "root %s: port registers %.1f ps from the mean after the moves, over %.1f" $name $after $eco_port_window]
+  }
+  if {$step > 0} {
+    lappend added [list $name $driver_inst $head_net]
+    lappend later_roots $registers
+  } elseif {$step < 0} {
+    lappend trimmed [[lindex $pads 0] getName]
+  }
+}
+puts [format "useful skew: the spine's mean moves %+.1f ps" $mean_shift]
+# registers whose clock comes later keep their inputs' hold buffers
+set padded_registers [dict create]
+foreach registers $later_roots {
+  foreach inst $registers {
+    dict set padded_registers [$inst getName] 1
+  }
+}
+
 # hold buffers on inputs short of setup
 # Hold repair at the tree, on estimated wires, put delay cells on some inputs
 # whose routed hold no longer needs them. Such a cell goes when the input's
@@ -185,6 +409,7 @@ foreach bterm [$block getBTerms] {
   foreach inst [flow_port_chain $bterm] {
     if {![flow_is_register $inst]} continue
     set name [$inst getName]
+    if {[dict exists $padded_registers $name]} continue
     if {[get_property [get_pins $name/D] slack_max] >= $eco_setup_margin} continue
     set driver [[[$inst findITerm D] getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -209,6 +434,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [string match scan_* [$bterm getName]]} continue
   set chain [flow_port_chain $bterm]
   set registers [lmap inst $chain { expr {[flow_is_register $inst] ? $inst : [continue]} }]
+  if {[llength [lmap inst $registers { expr {[dict exists $padded_registers [$inst getName]] ? 1 : [continue]} }]]} continue
   set short 0
   set hold 1e9
   foreach inst $registers {
