@@ -215,8 +215,13 @@ run is named by its plusarg (``test=NAME``).
        9.85% and 10.08%, worst at the slices' outer M6 straps, whose M7
        straps end short of the nearest M8 strap; the top's own cells alone
        reach 4.1% at the bottom edge (run record Top: repair on extracted
-       wires and the mid station's return lane clock). M8 straps at the
-       slices' edges were not tried.
+       wires and the mid station's return lane clock). The VDD bumps stood
+       8 to 20 um from the nearest VDD M8 strap, so their current ran along
+       M9 first; bumps moved onto M8 crossings of their rail took VDD to
+       3.97%, and with an M8 strap of each rail every 20 um as well (2cac5fd)
+       the drop is 2.21% on VDD and 3.08% on VSS, worst near the bottom edge
+       below the lowest bump rows (run record Top: supply bumps on M8
+       crossings and M8 every 20 um).
      - ``ir`` of the top's sign-off
    * - T6
      - moderate, open

@@ -329,9 +329,9 @@ the parent places the block where its own bumps meet them.
      - 276
 
 The M8 straps alternate every 10 um from 4.27 um up, VDD first. The lowest
-crossings of each rail (4.27 and 14.27 um) take no bump, since a 16 um pad
-there would overhang the bottom edge, and the top row of each rail keeps its
-pad inside the die. ``flow/mtc_top/bumps.py`` prints these positions as the
+VDD crossing (4.27 um) takes no bump, since a 16 um pad there would
+overhang the bottom edge; each VSS row stands 10 um above a VDD row, and the
+top row of each rail keeps its pad inside the die. ``flow/mtc_top/bumps.py`` prints these positions as the
 top's sign-off supply table, with each bump fed at three points 6 um apart
 along its strap under a 16 um pad (a point beyond the end of the strap is
 left out), and the top's sign-off configuration holds that table for this
@@ -343,8 +343,8 @@ Static drop
 The limit is 3% per rail, shared out as 1.0% inside a slice and 2.0% at the
 top. A slice is analysed alone, fed only at the 816 points where the top's
 M7 straps cross its M6 straps, which its sign-off configuration takes from
-the final DEF of the 128 um slice. The figures below are all of the old
-layout, whose slice was 158 um wide.
+the final DEF of the 128 um slice. The figures below are of the layouts of
+2cac5fd.
 
 .. list-table::
    :header-rows: 1
@@ -352,20 +352,25 @@ layout, whose slice was 158 um wide.
 
    * - share
      - limit
-     - figure, old layout
+     - figure
      - run
    * - inside a slice
      - 1.0%
-     - 0.73% on ``VDD``, 0.74% on ``VSS``
-     - slice sign-off, 58e8b5e
+     - 0.92% on ``VDD``, 0.91% on ``VSS``
+     - slice sign-off, 2cac5fd
    * - top
      - 2.0%
-     - 5.54% on ``VDD``, 7.08% on ``VSS``, at the spine's edges and ends
-     - whole sign-off of the top, 5f0a875, open
+     - 2.21% on ``VDD`` and 3.08% on ``VSS``, near the bottom edge
+     - whole sign-off of the top, 2cac5fd, open
    * - slice and top added, at the slice instances
      - 3%
-     - 0.87% on ``VDD``, 0.93% on ``VSS``
-     - ``make top-scripts``, 5f0a875
+     - 0.94% on ``VDD``, 0.93% on ``VSS``
+     - ``make top-scripts``, 2cac5fd
+
+The top's own drop on ``VSS`` is over the 3% of both levels at its worst
+point, a clock buffer of the foot 3.0 um above the bottom edge, which no
+slice's drop adds to. The parent's grid that feeds the bumps adds its own
+drop on top of these.
 
 Scan
 ----

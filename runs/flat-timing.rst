@@ -429,6 +429,123 @@ at FF, and inside the spine +5.7 ps. At SS setup misses on paths into
 own paths under the top's clock, the minimum period item of the top's
 sign-off) and inside the spine by 65.8 ps, the top's sign-off paths.
 
+Layout of 2cac5fd
+-----------------
+
+``make flat-timing`` on the layouts of 2cac5fd (the top's M8 straps every
+20 um, which rebuilt the top from its floorplan; the slice is that of
+83488cb), four sessions, 30 to 35 s and 2.9 GB a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - unconstrained
+   * - func SS
+     - -48.5
+     - -2,827.0
+     - +14.2
+     - 31
+   * - func FF
+     - +90.8
+     - 0.0
+     - -5.8
+     - 31
+   * - shift SS
+     - +107.7
+     - 0.0
+     - +14.2
+     - 31
+   * - shift FF
+     - +355.5
+     - 0.0
+     - -5.8
+     - 31
+
+Insertion is 589.9 ps at most (622.4 ps at dc2c113), within the layout
+budget of 620 ps. Skew is 84.5 ps across the block (111.6 ps) and 42.9 ps
+within a slice. The worst setup path at SS is ``miss_ready`` into the miss
+credit counter, as in the top's sign-off of the same layout. Hold misses
+at FF by 5.8 ps inside the spine, on the output ``miss_key[29]`` from the
+miss queue's key register; across the slice edges the least hold is
++15.4 ps, into ``gen_slice[2]`` at FF, and the least out of a slice
++29.2 ps, from ``gen_slice[5]``. Inside the slices hold is +5.9 ps at FF and
+setup -6.7 ps at SS, the slice view's own paths under the top's clock.
+
+The per-instance table, as ``make flat-timing`` prints it (written by
+``scripts/flat_table.py`` from the four sessions of ``tools/flat.mk``):
+
+::
+
+   session  setup WNS  setup TNS  hold WNS  unconstrained  time s  memory MB
+  --------  ---------  ---------  --------  -------------  ------  ---------
+   func_SS      -48.5    -2827.0      14.2             31      35       2889
+   func_FF       90.8        0.0      -5.8             31      33       2929
+  shift_SS      107.7        0.0      14.2             31      31       2887
+  shift_FF      355.5        0.0      -5.8             31      30       2921
+
+  func_SS: clock insertion (ps) and worst slack across and within each instance (ps)
+              instance  sinks    min   mean    max  setup in    out  within  hold in    out  within
+  --------------------  -----  -----  -----  -----  --------  -----  ------  -------  -----  ------
+  gen_slice[0].u_slice  14467  547.0  562.9  589.9     -27.7   15.5    -6.7    129.9   76.1    23.3
+  gen_slice[1].u_slice  14467  546.7  562.6  589.6      12.3   17.7    -6.7    175.4   55.4    23.3
+  gen_slice[2].u_slice  14467  539.7  555.6  582.6      54.6  -21.4    -6.7    103.4  123.6    23.3
+  gen_slice[3].u_slice  14467  541.0  556.9  583.9      23.7   13.6    -6.7     77.1   59.1    23.3
+  gen_slice[4].u_slice  14467  518.4  534.3  561.3      28.3   10.2    -6.7    132.5   81.6    23.3
+  gen_slice[5].u_slice  14467  516.9  532.8  559.8      27.2   41.1    -6.7    110.8   66.0    23.3
+  gen_slice[6].u_slice  14467  521.7  537.6  564.6      45.3   31.8    -6.7     96.4   96.1    23.3
+  gen_slice[7].u_slice  14467  522.2  538.1  565.1      29.8   31.8    -6.7    136.1   68.4    23.3
+                 spine  15722  505.4  552.5  588.4     -21.4  -27.7   -48.5     55.4   77.1    14.2
+
+  func_FF: clock insertion (ps) and worst slack across and within each instance (ps)
+              instance  sinks    min   mean    max  setup in    out  within  hold in   out  within
+  --------------------  -----  -----  -----  -----  --------  -----  ------  -------  ----  ------
+  gen_slice[0].u_slice  14467  381.6  398.8  422.3     253.8  260.5   155.5     41.9  39.6     5.9
+  gen_slice[1].u_slice  14467  381.4  398.5  422.1     291.5  252.6   155.5     81.8  39.7     5.9
+  gen_slice[2].u_slice  14467  374.9  392.1  415.6     303.7  258.6   155.5     15.4  59.6     5.9
+  gen_slice[3].u_slice  14467  375.9  393.1  416.6     317.2  265.6   155.5     18.9  44.7     5.9
+  gen_slice[4].u_slice  14467  357.0  374.2  397.7     334.1  256.7   155.5     47.0  44.5     5.9
+  gen_slice[5].u_slice  14467  355.8  373.0  396.5     324.7  297.6   155.5     36.6  29.2     5.9
+  gen_slice[6].u_slice  14467  359.3  376.5  400.0     300.6  260.9   155.5     20.9  49.3     5.9
+  gen_slice[7].u_slice  14467  360.7  377.9  401.4     311.2  272.2   155.5     40.2  41.7     5.9
+                 spine  15722  343.4  375.3  406.2     252.6  253.8    90.8     29.2  15.4    -5.8
+
+  shift_SS: clock insertion (ps) and worst slack across and within each instance (ps)
+              instance  sinks    min   mean    max  setup in     out  within  hold in    out  within
+  --------------------  -----  -----  -----  -----  --------  ------  ------  -------  -----  ------
+  gen_slice[0].u_slice  14467  547.0  562.9  589.9    6560.5  6481.3  9326.6    129.9   76.1    23.3
+  gen_slice[1].u_slice  14467  546.7  562.6  589.6    6727.7  6737.7  9326.6    175.4   55.4    23.3
+  gen_slice[2].u_slice  14467  539.7  555.6  582.6    6825.8  6839.5  9326.6    103.4  123.6    23.3
+  gen_slice[3].u_slice  14467  541.0  556.9  583.9    6991.2  7008.3  9326.6     77.1   59.1    23.3
+  gen_slice[4].u_slice  14467  518.4  534.3  561.3    7095.1  7027.0  9326.6    132.5   81.6    23.3
+  gen_slice[5].u_slice  14467  516.9  532.8  559.8    7192.4  7212.6  9326.6    110.8   66.0    23.3
+  gen_slice[6].u_slice  14467  521.7  537.6  564.6    7305.2  7417.3  9326.6     96.4   96.1    23.3
+  gen_slice[7].u_slice  14467  522.2  538.1  565.1    7457.2  7485.2  9326.6    136.1   68.4    23.3
+                 spine  15722  505.4  552.5  588.4    6481.3  6560.5   107.7     55.4   77.1    14.2
+
+  shift_FF: clock insertion (ps) and worst slack across and within each instance (ps)
+              instance  sinks    min   mean    max  setup in     out  within  hold in   out  within
+  --------------------  -----  -----  -----  -----  --------  ------  ------  -------  ----  ------
+  gen_slice[0].u_slice  14467  381.6  398.8  422.3    7212.4  7175.5  9488.8     41.9  39.6     5.9
+  gen_slice[1].u_slice  14467  381.4  398.5  422.1    7295.8  7284.3  9488.8     81.8  39.7     5.9
+  gen_slice[2].u_slice  14467  374.9  392.1  415.6    7354.9  7373.5  9488.8     15.4  59.6     5.9
+  gen_slice[3].u_slice  14467  375.9  393.1  416.6    7436.9  7407.3  9488.8     18.9  44.7     5.9
+  gen_slice[4].u_slice  14467  357.0  374.2  397.7    7509.6  7477.7  9488.8     47.0  44.5     5.9
+  gen_slice[5].u_slice  14467  355.8  373.0  396.5    7545.9  7574.6  9488.8     36.6  29.2     5.9
+  gen_slice[6].u_slice  14467  359.3  376.5  400.0    7629.1  7694.7  9488.8     20.9  49.3     5.9
+  gen_slice[7].u_slice  14467  360.7  377.9  401.4    7705.5  7722.9  9488.8     40.2  41.7     5.9
+                 spine  15722  343.4  375.3  406.2    7175.5  7212.4   355.5     29.2  15.4    -5.8
+
+  PASS clock insertion func_SS: 589.9 ps in gen_slice[0].u_slice (at most 650)
+  PASS clock skew block func_SS: 84.5 ps (at most 120)
+  PASS clock skew slice func_SS: 42.9 ps in gen_slice[0].u_slice (at most 60)
+  PASS clock insertion shift_SS: 589.9 ps in gen_slice[0].u_slice (at most 650)
+  PASS clock skew block shift_SS: 84.5 ps (at most 120)
+  PASS clock skew slice shift_SS: 42.9 ps in gen_slice[0].u_slice (at most 60)
+
 Findings
 --------
 

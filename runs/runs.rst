@@ -461,6 +461,50 @@ used. A dash means the run did not reach that figure.
      - -
      - -
      - -
+   * - top-useful-skew, step on
+     - dc2c113 (draft of 2be93fe)
+     - top
+     - ECO, sign-off slack (func)
+     - -72.5
+     - -2.24
+     - +0.2
+     - 0
+     - -
+     - 468,402
+     - -
+   * - top-grid-bumps, bumps on M8 crossings
+     - dc2c113 (supply table not committed)
+     - top
+     - sign-off ir
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 468,402
+     - -
+   * - top-grid-bumps, M8 every 20 um
+     - 2cac5fd
+     - top
+     - whole sign-off but drc
+     - -55.2
+     - -1.10
+     - -7.8
+     - 0
+     - not run
+     - 468,402
+     - -
+   * - flat-timing, 2cac5fd
+     - 2cac5fd
+     - top with slices
+     - flat timing
+     - -48.5
+     - -2.83
+     - -5.8
+     - -
+     - -
+     - -
+     - -
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
@@ -498,4 +542,8 @@ Records
 - ``top-eco-repair.rst``: repair on extracted wires in the ECO stage, the mid
   station's return lane clock, and the top's drop with each slice's power
   drawn at its crossings.
+- ``top-useful-skew.rst``: a step in the ECO that moves whole clock roots
+  for setup, and why it stays off.
+- ``top-grid-bumps.rst``: the supply bumps moved onto M8 crossings and M8
+  straps every 20 um, and the top's whole sign-off of that layout.
 - ``signoff/``: excerpts of the whole sign-off runs of both levels.

@@ -6,10 +6,10 @@ at x = 6 + 40k, VSS at 26 + 40k). Each bump stands where its M9 strap crosses
 an M8 strap of the same net, so that its current goes down the via stack
 under it and does not run along the 2 um M9 strap first. The M8 straps
 alternate every 10 um from y = 4.27 um, VDD first (the rows start 0.27 um up
-and the grid's M8 offset is 4 um). VDD rows stand at 24.27 + 40k and VSS
-rows at 34.27 + 40k, since a 16 um pad at 4.27 or 14.27 um would overhang
-the die's bottom edge, and the top row of each rail keeps its pad inside the
-die. A bump is fed at three points 6 um apart along its strap, under a 16 um
+and the grid's M8 offset is 4 um). VDD rows stand at 24.27 + 40k, since a
+16 um pad at 4.27 um would overhang the die's bottom edge, and VSS rows at
+34.27 + 40k, 10 um above them; the top row of each rail keeps its pad
+inside the die. A bump is fed at three points 6 um apart along its strap, under a 16 um
 pad; a point beyond the end of its strap (VDD 3.47 to 945.07 um, VSS 13.47
 to 955.07 um, from the outermost M8 straps of the net) is left out.
 """
