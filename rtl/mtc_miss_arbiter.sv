@@ -25,6 +25,7 @@ module mtc_miss_arbiter
   logic [SEL_W-1:0]                    pick_index;
   logic [SEL_W-1:0]                    last;
   logic [CREDIT_W-1:0]                 credit;
+  logic [CREDIT_W-1:0]                 credit_left;
   logic [NUM_SLICES-1:0]               grant;
   logic [NUM_SLICES-1:UPPER]           grant_wait;
   logic [NUM_SLICES-1:UPPER]           grant_late;
@@ -62,6 +63,10 @@ module mtc_miss_arbiter
   end
 
   // credits are the free places of the miss queue, taken at the grant
+  // The queue's pop follows miss_ready, an input that comes late in the
+  // cycle, so it only selects between two counts that are ready before it.
+  assign credit_left = credit - CREDIT_W'(pick != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
@@ -79,7 +84,7 @@ module mtc_miss_arbiter
       if (pick != '0) begin
         last <= pick_index;
       end
-      credit <= credit - CREDIT_W'(pick != '0) + CREDIT_W'(queue_pop);
+      credit <= queue_pop ? credit_left + CREDIT_W'(1) : credit_left;
       grant <= pick;
       grant_wait <= grant[NUM_SLICES-1:UPPER];
       grant_late <= grant_wait;
