@@ -505,6 +505,17 @@ used. A dash means the run did not reach that figure.
      - -
      - -
      - -
+   * - top-miss-credit, trial
+     - 35874ef (three threads)
+     - top
+     - ECO, sign-off slack
+     - -47.3
+     - -0.83
+     - -0.4
+     - 0
+     - -
+     - 468,402
+     - -
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
@@ -546,4 +557,5 @@ Records
   for setup, and why it stays off.
 - ``top-grid-bumps.rst``: the supply bumps moved onto M8 crossings and M8
   straps every 20 um, and the top's whole sign-off of that layout.
+- ``top-miss-credit.rst``: the miss credit counter behind ``miss_ready``.
 - ``signoff/``: excerpts of the whole sign-off runs of both levels.

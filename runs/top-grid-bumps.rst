@@ -109,7 +109,8 @@ run of dc2c113:
      - pass
 
 The worst setup path is ``miss_ready`` into the miss credit counter
-(-55.2 ps), then 19 BVH inputs of the foot (up to -43.5 ps).
+(-55.2 ps), then 19 BVH inputs of the foot (up to -43.5 ps); the run record
+Top: the miss credit counter behind ``miss_ready`` follows the first.
 The hold misses are 56 request inputs of the head's ports and 3 fill inputs
 of the foot: the ECO stage read their hold at 4 to 5 ps or more and so left
 them undelayed, while sign-off reads them up to 7.8 ps short. The port

@@ -30,7 +30,9 @@ its rail (`runs/top-grid-bumps.rst`), which rebuilt the top from its
 floorplan; the slice's RTL and scripts are unchanged since 83488cb. The
 commit after 2cac5fd adds a useful skew step to the top's ECO that is off
 (`runs/top-useful-skew.rst`); with it off the ECO stage writes the same
-layout, byte for byte.
+layout, byte for byte. The commit after the release changes the miss
+arbiter's credit count (`runs/top-miss-credit.rst`); its layout was not
+signed off, and the figures below are not of it.
 
 The slice misses hold by 1.4 ps on 2 of 29,898 endpoints and passes every
 other check. The top, in a run of every check but DRC, misses setup by
@@ -105,7 +107,11 @@ Open, each with its figure in `signoff/pending`:
   the foot and its clock gate's enable (-43.5 ps), 26 request inputs of the
   head's ports, and the enables of head port gates; return and BVH lanes
   into the head miss by up to 27.9 ps. The slices' minimum period reads
-  -7.4 ps under the top's clock slew.
+  -7.4 ps under the top's clock slew. The commit after the release changes
+  the credit count so that `miss_ready` only selects; on a trial layout
+  built on three threads that path read +0.6 ps and the top -47.3 ps on 48
+  endpoints (`runs/top-miss-credit.rst`), but the commit's own layout was
+  not built or signed off.
 - Top hold: -7.8 ps at FF on 56 request inputs of the head's ports and 3
   fill inputs of the foot, in both modes. Their window between the input's
   setup share and the spine's hold budget is narrow, and the ECO stage,
@@ -209,7 +215,8 @@ add an ECO step that is off (and leaves the layout as it was) and records.
 From a clean checkout of it, `make slice-gds` and
 `make top-gds` on eight threads build the layouts below, `make handoff`
 writes and reads back the hand-off views, and the sign-off runs below judge
-them.
+them. The commit after the tag changes the miss arbiter's credit count; its
+layout was not signed off.
 
 | level | verdict | run |
 |---|---|---|
