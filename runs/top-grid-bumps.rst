@@ -55,8 +55,15 @@ there was the spread along M8 and M7. Halving the M8 pitch took both rails
 down, and the worst of each moved from the slices to the bottom edge: the
 lowest VDD row stands at 24.27 um and the lowest VSS row at 34.27 um, and
 the foot's cells below them draw their current through the lowest M8 straps
-(VDD at 4.27 um, VSS at 14.27 um) and M7. A VSS row at 14.27 um, whose pad
-would still lie inside the die, was not tried.
+(VDD at 4.27 um, VSS at 14.27 um) and M7.
+
+A trial after the release moved the VSS rows to 14.27 + 40k um, whose
+lowest pad still lies inside the die (``flow/mtc_top/bumps.py --vss-first
+14.27``; 852 VSS points under 288 bumps), on the same layout, with
+sign-off's ``--only ir``: VSS 2.46% (at the same foot clock buffer) and VDD 2.43% (at ``gen_slice[7]``). The VDD table was the
+same as in the whole run, which read 2.21% on VDD; the cause of that
+difference was not traced. The committed table keeps the VSS rows at
+34.27 + 40k um.
 
 The layouts of 2cac5fd
 ----------------------

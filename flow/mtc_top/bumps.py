@@ -45,6 +45,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--width", type=float, default=488.0, help="die width, um")
     parser.add_argument("--height", type=float, default=959.84, help="die height, um")
+    parser.add_argument("--vss-first", type=float, default=M8_FIRST["VSS"],
+                        help="lowest VSS row, um; a VSS M8 crossing (14.27 + 20k)")
     args = parser.parse_args()
 
     vdd_columns = [6.0 + PITCH * index for index in range(int((args.width - 6.0) // PITCH) + 1)]
@@ -52,8 +54,8 @@ def main():
     rows = {}
     for net in ("VDD", "VSS"):
         high = min(STRAP_SPAN[net][1], args.height - 8.0)
-        rows[net] = [M8_FIRST[net] + PITCH * index
-                     for index in range(int((high - M8_FIRST[net]) // PITCH) + 1)]
+        first = args.vss_first if net == "VSS" else M8_FIRST[net]
+        rows[net] = [first + PITCH * index for index in range(int((high - first) // PITCH) + 1)]
     print('[power]\nmode = "func"')
     print(table("VDD", points("VDD", vdd_columns, rows["VDD"])))
     print(table("VSS", points("VSS", vss_columns, rows["VSS"])))

@@ -72,7 +72,7 @@ rebuilds them from that commit on eight threads.
 | SLVT share | at most 35% of cells | top's own cells 32.1% after the ECO swap, slice copies 22.8% | `make top-scripts`, 2cac5fd |
 | static IR drop, slice | at most 1.0% | 0.92% VDD, 0.91% VSS | slice sign-off, 2cac5fd |
 | static IR drop, top | at most 2% | 2.21% VDD, 3.08% VSS, near the bottom edge (open; 5.75% and 4.02% at dc2c113) | top sign-off, 2cac5fd |
-| static IR drop, slice and top added | at most 3% | 0.94% VDD, 0.93% VSS at the slice instances; the top's own 3.08% on VSS, in the spine, is over this limit alone | `make top-scripts` and top sign-off, 2cac5fd |
+| static IR drop, slice and top added | at most 3% | 0.94% VDD, 0.93% VSS at the slice instances; the top's own 3.08% on VSS, in the foot, is over this limit alone | `make top-scripts` and top sign-off, 2cac5fd |
 | static IR drop while shifting at 100 MHz, random fill | the limits above | slice 0.08% on each rail, top 0.69% VDD and 0.72% VSS (layouts of 4355334 and 9ddbae6, typical corner) | `make shift-power`, f5bb692 |
 | outline | about twice as tall as wide, at most 480,000 um2 | 488 x 959.84 um, 1.97, 468,402 um2 | `make top-check`, 2cac5fd |
 | slice utilization | 62% | 63.7% | `make slice-scripts`, 2cac5fd |
@@ -93,7 +93,7 @@ routing with no overflow and detailed routing with no marker at both levels;
 the hand-off views (`make handoff`, 19 of 19 read back at 2cac5fd); every
 sign-off check of the slice but hold; and of the top at 2cac5fd: placement,
 grid, equivalence, crossings, power, the constraint checks, slew and load,
-exceptions, corners, parasitics, macros, the 24 gate-level runs, mutants
+exceptions, corners, parasitics, macros, the 24 gate-level runs, mutants,
 LVS and routing.
 
 Open, each with its figure in `signoff/pending`:
@@ -125,6 +125,7 @@ Open, each with its figure in `signoff/pending`:
   (`runs/top-useful-skew.rst`).
 - Top IR drop: 2.21% on VDD and 3.08% on VSS against 2%, worst near the
   bottom edge, below the lowest bump rows (`runs/top-grid-bumps.rst`).
+- Top levels: fails while the slice is not signed off.
 - Top DRC was not run: at about two minutes a window for each job (93 of
   its 941 windows took 48 minutes on four jobs at dc2c113), it needs about
   eight hours on four jobs, more than a session here leaves beside the other
