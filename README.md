@@ -202,7 +202,9 @@ passed in 84 minutes on a clean clone with an empty HOME. A CI run of
 c609b5a (this code with a change of the miss arbiter that follows the
 release) failed at the top's flow gate, whose timing session the kernel
 killed for memory while the top's sign-off ran beside it; CI was started
-again on that commit with the machine otherwise idle.
+again on that commit and passed in 80 minutes on a clean clone with an
+empty HOME. The commits after it add records and a `bumps.py` option whose
+default prints the same table.
 `make signoff` rebuilds every level from a clean checkout to GDS and runs
 the whole sign-off and the project's scripts; it runs outside CI, and for
 the top it includes DRC, which takes about eight hours on four jobs. `make
