@@ -31,17 +31,20 @@ module mtc_csr_regs #(
   typedef enum logic [1:0] {
     IDLE,
     DRAIN,
-    FLUSHING,
-    ACK
+    FLUSHING
   } state_t;
 
   state_t                        state;
   logic                          request_sync;
   logic                          request_seen;
   logic                          access_start;
+  logic                          served;
   logic                          abandoned;
   logic [4:0]                    wait_count;
   logic                          ctrl_write;
+  logic                          invalidate_start;
+  logic                          invalidate_pulse;
+  logic                          invalidate_done;
   logic                          clear;
   logic [31:0]                   read_value;
   logic [COUNTERS-1:0][HALF-1:0] counter_low;
@@ -57,11 +60,16 @@ module mtc_csr_regs #(
   // a request counts only while the register port is out of reset; it may be unknown before then
   assign request_seen = request_sync && csr_up;
 
-  // an access waits while a counter carry is pending, so that a read never sees half a carry
-  assign access_start = request_seen && carry == '0;
+  // An access starts when its request is seen and it has not been carried out yet. It waits
+  // while a counter carry is pending, so that a read never sees half a carry, and during a
+  // core reset.
+  assign access_start = rst_n && state == IDLE && request_seen && !served && carry == '0;
 
-  assign ctrl_write = state == IDLE && access_start && access_write && access_word == 6'd1;
+  assign ctrl_write = access_start && access_write && access_word == 6'd1;
   assign clear = ctrl_write && access_wdata[2];
+  assign invalidate_start = ctrl_write && access_wdata[0];
+  assign invalidate_pulse = rst_n && state == DRAIN && quiet && wait_count == 5'(SETTLE - 1);
+  assign invalidate_done = rst_n && state == FLUSHING && wait_count == 5'(FLUSH - 1);
 
   // read values
   always_comb begin
@@ -79,18 +87,41 @@ module mtc_csr_regs #(
     endcase
   end
 
-  // An access whose request falls before it completes is finished without an acknowledge.
-  // The control pulses are registered in copies, one for each slice that the foot drives.
+  // The handshake's state is kept through a core reset: served (the access whose request is
+  // high has been carried out), the acknowledge and the read data. An access carried out
+  // before a core reset is then acknowledged after it, with its read data, and not carried
+  // out again, and the acknowledge falls only when the synchronized request falls, so no
+  // shortened acknowledge reaches the register port's synchronizer. Read data is written
+  // only when an access starts, which needs the acknowledge of the access before it to have
+  // fallen. A read or a write without INVALIDATE is carried out at its start; an invalidate
+  // when it clears the valid bits, and it is acknowledged once its flush has passed, or as
+  // soon as a core reset ends, since the reset clears the valid bits too.
+  always_ff @(posedge clk) begin
+    if (!request_seen) begin
+      served <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (access_start && !invalidate_start) begin
+      served <= 1'b1;
+      acknowledge <= 1'b1;
+      read_data <= access_write ? '0 : read_value;
+    end else if (invalidate_pulse && !abandoned) begin
+      served <= 1'b1;
+    end else if (rst_n && served && (invalidate_done || state == IDLE)) begin
+      acknowledge <= 1'b1;
+    end
+  end
+
+  // An invalidate whose request falls before it completes is finished without an
+  // acknowledge. The control pulses are registered in copies, one for each slice that the
+  // foot drives.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      acknowledge <= 1'b0;
       abandoned <= 1'b0;
       wait_count <= '0;
       hold <= 1'b0;
       cfg_invalidate <= '0;
       cfg_inject <= '0;
-      read_data <= '0;
     end else begin
       cfg_invalidate <= '0;
       cfg_inject <= {COPIES{ctrl_write && access_wdata[1]}};
@@ -98,17 +129,9 @@ module mtc_csr_regs #(
         IDLE: begin
           abandoned <= 1'b0;
           wait_count <= '0;
-          if (access_start) begin
-            if (!access_write) begin
-              read_data <= read_value;
-            end
-            if (ctrl_write && access_wdata[0]) begin
-              hold <= 1'b1;
-              state <= DRAIN;
-            end else begin
-              acknowledge <= 1'b1;
-              state <= ACK;
-            end
+          if (invalidate_start) begin
+            hold <= 1'b1;
+            state <= DRAIN;
           end
         end
         DRAIN: begin
@@ -117,7 +140,7 @@ module mtc_csr_regs #(
           end
           if (!quiet) begin
             wait_count <= '0;
-          end else if (wait_count == 5'(SETTLE - 1)) begin
+          end else if (invalidate_pulse) begin
             cfg_invalidate <= '1;
             wait_count <= '0;
             state <= FLUSHING;
@@ -125,24 +148,10 @@ module mtc_csr_regs #(
             wait_count <= wait_count + 1'b1;
           end
         end
-        FLUSHING: begin
-          if (!request_seen) begin
-            abandoned <= 1'b1;
-          end
-          wait_count <= wait_count + 1'b1;
-          if (wait_count == 5'(FLUSH - 1)) begin
-            hold <= 1'b0;
-            if (abandoned || !request_seen) begin
-              state <= IDLE;
-            end else begin
-              acknowledge <= 1'b1;
-              state <= ACK;
-            end
-          end
-        end
         default: begin
-          if (!request_seen) begin
-            acknowledge <= 1'b0;
+          wait_count <= wait_count + 1'b1;
+          if (invalidate_done) begin
+            hold <= 1'b0;
             state <= IDLE;
           end
         end

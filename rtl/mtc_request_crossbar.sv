@@ -4,7 +4,8 @@ module mtc_request_crossbar
   parameter  int NUM_SLICES     = 8,
   parameter  int LOOKUP_CREDITS = 12,
   localparam int SEL_W          = $clog2(NUM_SLICES),
-  localparam int CREDIT_W       = $clog2(LOOKUP_CREDITS + 1)
+  localparam int CREDIT_W       = $clog2(LOOKUP_CREDITS + 1),
+  localparam int PORT_W         = $clog2(PORTS)
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -27,6 +28,9 @@ module mtc_request_crossbar
   logic [NUM_SLICES-1:0][PORTS-1:0]    lane_valid_next;
   logic [PORTS-1:0][NUM_SLICES-1:0]    want;
   logic [PORTS-1:0][NUM_SLICES-1:0][1:0] ahead;
+  logic [NUM_SLICES-1:0][PORT_W-1:0]  first;
+  logic [NUM_SLICES-1:0][PORT_W-1:0]  first_next;
+  logic [NUM_SLICES-1:0][PORTS-1:0][PORTS-1:0] precedes;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -36,14 +40,27 @@ module mtc_request_crossbar
     end
   end
 
-  // credits are taken in port order: a port goes when its slice has more credits than
-  // the lower ports asking for it, so it never passes a lower port blocked on that slice
+  // A slice's credits go to the ports asking for it in turn. The port at first[s] comes
+  // first, then the ports after it; a port goes when its slice has more credits than the
+  // ports ahead of it that ask for that slice. After a grant, first[s] moves to the port
+  // after the last one granted, so each port that asks for slice s waits behind at most
+  // PORTS-1 lookups of other ports to that slice. A port's own lookups leave in order.
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int q = 0; q < PORTS; q++) begin
+          precedes[s][p][q] = PORT_W'(q - int'(first[s])) < PORT_W'(p - int'(first[s]));
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int p = 0; p < PORTS; p++) begin
         ahead[p][s] = '0;
-        for (int q = 0; q < p; q++) begin
-          ahead[p][s] = ahead[p][s] + 2'(want[q][s]);
+        for (int q = 0; q < PORTS; q++) begin
+          ahead[p][s] = ahead[p][s] + 2'(want[q][s] && precedes[s][p][q]);
         end
       end
     end
@@ -68,6 +85,26 @@ module mtc_request_crossbar
           taken[s] = taken[s] + 1'b1;
         end
       end
+    end
+  end
+
+  // the port after the last one granted, in the order that starts at first[s]
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      first_next[s] = first[s];
+      for (int i = 0; i < PORTS; i++) begin
+        if (lane_valid_next[s][PORT_W'(int'(first[s]) + i)]) begin
+          first_next[s] = PORT_W'(int'(first[s]) + i + 1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first <= '0;
+    end else begin
+      first <= first_next;
     end
   end
 

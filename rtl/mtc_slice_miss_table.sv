@@ -62,22 +62,26 @@ module mtc_slice_miss_table
   assign match_full   = |(matched & full);
   assign match_single = |(matched & single);
 
-  // first ray of the matched entry, its port also decoded for the return request
+  // first ray of the matched entry, its port also decoded for the return request; an entry
+  // allocated by the previous compare has its first ray in update_waiter
+  logic [MISS_ENTRIES-1:0][WAITER_W-1:0] first_waiter;
+
   always_comb begin
     match_first      = '0;
     match_first_port = '0;
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      match_first      = match_first | ({WAITER_W{matched[entry]}} & waiters[entry][0]);
+      first_waiter[entry] = allocated[entry] ? update_waiter : waiters[entry][0];
+      match_first      = match_first | ({WAITER_W{matched[entry]}} & first_waiter[entry]);
       match_first_port = match_first_port
-                       | ({PORTS{matched[entry]}} & (PORTS'(1) << waiters[entry][0][1:0]));
+                       | ({PORTS{matched[entry]}} & (PORTS'(1) << first_waiter[entry][1:0]));
     end
   end
 
-  // lowest free entry
+  // lowest free entry; an entry released by the previous compare is free
   always_comb begin
     free_entry = '0;
     for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
-      if (!occupied[entry] && !allocated[entry]) begin
+      if ((!occupied[entry] || released[entry]) && !allocated[entry]) begin
         free_entry = '0;
         free_entry[entry] = 1'b1;
       end
