@@ -15,9 +15,9 @@ GATE_SDC_mtc_slice_func = $(SLICE_SDC)
 GATE_SDC_mtc_slice_shift = $(SLICE_SHIFT_SDC)
 
 GATE_TOP_DB ?= $(TOP_OUT)/$(TOP_FINAL_STAGE).def
-# the top's eco swaps cells of one footprint and leaves every wire, so the
-# router's report of its route stands
-GATE_TOP_DRC ?= $(TOP_OUT)/reports/route_drc.rpt
+# the top's eco routes again after its edits and repair rounds, and its
+# report counts the markers after the last of them
+GATE_TOP_DRC ?= $(TOP_OUT)/reports/$(patsubst routed,route,$(TOP_FINAL_STAGE))_drc.rpt
 GATE_SDC_mtc_top_func = $(TOP_SDC)
 GATE_SDC_mtc_top_shift = $(TOP_SHIFT_SDC)
 

@@ -30,7 +30,8 @@ TOP_TRUNK_STEP ?= 90
 TOP_ROUTE_ADJUST ?= 0
 # rounds of detailed routing, after which what is left is listed
 TOP_ROUTE_ITERATIONS ?= 8
-# the layout that is streamed and signed off: routed, or eco after the Vt swap
+# the layout that is streamed and signed off: routed, or eco, which swaps Vt,
+# resizes and buffers, routes incrementally and repairs on extracted wires
 TOP_FINAL_STAGE ?= eco
 TOP_ECO_SLVT_SHARE ?= 33.0
 TOP_ECO_SWAP_SLACKS ?= 150 100 70 50
