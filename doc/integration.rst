@@ -306,10 +306,12 @@ analysis does not feed the block there.
 Feed points
 ~~~~~~~~~~~
 
-The parent's grid must feed every M9 strap with a bump every 40 um along it,
-each bump on a crossing of its M9 strap with an M8 strap of the same rail, as
-the drop analysis assumes. The positions are in the block's coordinates, so
-the parent places the block where its own bumps meet them.
+The parent's grid must feed the block's M9 straps at the bumps below, as the
+drop analysis assumes. Each bump's 16 um pad is centred on a crossing of an
+M9 strap with an M8 strap of the same rail and lies wholly inside the block,
+and along each M9 strap whose pads fit a bump stands every 40 um from the
+lowest crossing whose pad fits. The positions are in the block's coordinates,
+so the parent places the block where its own bumps meet them.
 
 .. list-table::
    :header-rows: 1
@@ -320,21 +322,20 @@ the parent places the block where its own bumps meet them.
      - rows (on M8 straps of the rail)
      - bumps
    * - ``VDD``
-     - x = 6 + 40 i um, i = 0 to 12
+     - x = 46 + 40 i um, i = 0 to 10
      - y = 24.27 + 40 j um, j = 0 to 23
-     - 312
+     - 264
    * - ``VSS``
      - x = 26 + 40 i um, i = 0 to 11
-     - y = 34.27 + 40 j um, j = 0 to 22
-     - 276
+     - y = 14.27 + 40 j um, j = 0 to 23
+     - 288
 
-The M8 straps alternate every 10 um from 4.27 um up, VDD first. The lowest
-VDD crossing (4.27 um) takes no bump, since a 16 um pad there would
-overhang the bottom edge; each VSS row stands 10 um above a VDD row, and the
-top row of each rail keeps its pad inside the die. ``flow/mtc_top/bumps.py`` prints these positions as the
-top's sign-off supply table, with each bump fed at three points 6 um apart
-along its strap under a 16 um pad (a point beyond the end of the strap is
-left out), and the top's sign-off configuration holds that table for this
+The M8 straps alternate every 10 um from 4.27 um up, VDD first. The VDD M9
+straps at x = 6 and 486 um and the VDD crossings at 4.27 um take no bump,
+since a pad there would cross an edge. ``flow/mtc_top/bumps.py`` prints these
+positions as the top's sign-off supply table, with each bump fed at three
+points 6 um apart along its strap under the pad (a point beyond the end of the
+strap is left out), and the top's sign-off configuration holds that table for this
 outline.
 
 Static drop

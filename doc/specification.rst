@@ -453,10 +453,13 @@ The slice grid uses M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top adds M8 and M9 meshes fed from bump positions on M9, and sparse
 vertical M7 straps over the slices that join M8 to every M6 strap of every
 slice, whatever a pair's position. M8 has a 1.6 um strap of each rail every
-20 um and M9 a 2 um strap of each rail every 40 um. Each rail has a bump
-every 40 um along each of its M9 straps, standing on a crossing with an M8
-strap of the same rail (VDD rows from 24.27 um up, VSS rows from 34.27 um),
-so that a bump's current goes straight down its via stack. At 80 um along
+20 um and M9 a 2 um strap of each rail every 40 um. A bump's 16 um pad is
+centred on a crossing of an M9 strap with an M8 strap of the same rail, so
+that its current goes straight down its via stack, and lies wholly inside the
+die. Along each M9 strap whose pads fit, a bump stands every 40 um from the
+lowest crossing whose pad fits (VDD rows from 24.27 um up, VSS rows from
+14.27 um). The VDD straps 2 um from the left and right edges carry no bump,
+since their pads would cross the edge. At 80 um along
 every other strap the top dropped 7.6% on VDD and 8.1% on VSS, most of it in
 the M8 and M9 spread between bumps; with M8 every 40 um and both rails' rows
 at 30 um, off the M8 straps, it dropped 5.75% on VDD and 4.02% on VSS. The M7 straps stand at fixed positions in
