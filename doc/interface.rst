@@ -193,6 +193,11 @@ returns when its fill has been written, after the decoder's latency.
 ``req_ready[p]`` falls when the port's two-entry input buffer is full, which
 happens when the slice of the lookup at its head has no input-queue credit,
 while an invalidate is in progress, and while the core domain is in reset.
+The ports whose head lookups wait for one slice share its credits in turn. Each
+slice serves the waiting ports in a rotating order that starts after the port
+it served last, so a head lookup waits behind at most three lookups of other
+ports to its slice, and is taken within four of the slice's credits. A port's
+own lookups are taken in order.
 Returns on one port from one slice keep the order in which that slice found
 them ready. Returns from different slices, and on different ports, come in no
 fixed order.
@@ -242,7 +247,9 @@ requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
 ``clk_csr``. ``csr_ack`` is high for one cycle, and ``csr_rdata`` is valid in
 that cycle. The requester may then start the next access at once, by holding
 ``csr_req`` high with new address and data. An access takes four to six
-``clk_csr`` cycles, and an invalidate lasts until the miss tables have drained.
+``clk_csr`` cycles, from the first edge of ``clk_csr`` that samples ``csr_req``
+high to the edge that samples ``csr_ack`` high, and an invalidate lasts until
+the miss tables have drained.
 
 The registers themselves are on ``clk_core``. The request crosses into
 ``clk_core`` and the acknowledge back, each through a two-flop synchronizer.
@@ -299,11 +306,12 @@ stable.
    * - 0x28
      - ``REPLAYS``
      - RO
-     - lookups replayed because their entry held four rays or the table was full
+     - replays of lookups whose entry held four rays or whose table was full, one
+       for each replay
    * - 0x2C
      - ``PARITY``
      - RO
-     - lines found with a wrong parity or key
+     - lookups that found a line with a wrong parity or key
    * - 0x30
      - ``DROPPED``
      - RO
@@ -363,17 +371,20 @@ reset takes effect on the fourth edge.
      - ``bvh_in_ready`` and ``bvh_out_valid`` low
      - unaffected
    * - ``csr_*``
-     - an access waits, ``csr_ack`` low, and is carried out and acknowledged after the reset
+     - an access waits, ``csr_ack`` low, and is carried out and acknowledged after
+       the reset. An access carried out before the reset is acknowledged after
+       it, with its read data, and not carried out again, and the reset clears a
+       write's effect
      - ``csr_ack`` low; an access in progress is abandoned
    * - registers
-     - counters cleared, valid bits and pseudo-LRU state cleared
+     - counters, valid bits, pseudo-LRU state and armed injections cleared
      - unaffected, an invalidate in progress completes
 
 After a core reset, every line is invalid and every miss table is empty. The
 first cycle after a reset ends accepts transfers on every port. When the
 register port is reset during an access, the core side finishes any operation
 it has started, but does not acknowledge it. It takes the next request as a new
-access, so an access started in the first cycle after the reset is carried out
+access, which waits until the abandoned operation has finished, so an access started in the first cycle after the reset is carried out
 and acknowledged with its own data. A write that was abandoned may or may not
 have taken effect.
 
@@ -404,7 +415,9 @@ Where requests meet
      - the lookup is replayed until the entry is filled, and then hits.
    * - a full miss table
      - a lookup of a new key is replayed until an entry frees, then allocates.
-       Lookups that hit or merge are not held up by it.
+       Lookups that hit or merge are not held up by it while fewer than four
+       replayed lookups wait in the slice. With four waiting, the slice takes
+       no lookup from its input queue until a fill frees an entry.
    * - invalidate with misses outstanding
      - as described under Invalidate: the misses complete and are forwarded first.
    * - a fill with no entry
@@ -416,6 +429,8 @@ Where requests meet
        ports). The order across slices is free.
    * - a register access during a core reset
      - the access waits, and is carried out and acknowledged after the reset.
+       One carried out before the reset is acknowledged after it and not
+       carried out again.
    * - a hit on a line with a wrong parity bit
      - counted in ``PARITY``, the line is invalidated, the lookup is replayed,
        misses and is answered by a fill.

@@ -115,7 +115,7 @@ reason = "access write, word and data, held from before the request rises until 
 [[crossing]]
 scheme = "qualified"
 from = ["u_foot.u_csr_regs.read_data*"]
-reason = "read data, held while the acknowledge is high, and taken into csr_rdata only behind the synchronized acknowledge"
+reason = "read data, written only when an access starts, which needs the previous access's request and acknowledge to have fallen, and kept through a core reset, so it holds from before the acknowledge rises until the register port has taken it into csr_rdata behind the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
