@@ -6,6 +6,19 @@ cd "$root"
 work=${BUILD:-build}/tb/four_slice
 threads=${THREADS:-4}
 floor=2500
+latency_limit=12
+
+# the bench's runs, as the sign-off bench lists them
+mapfile -t tests < <(python3 -c '
+import json
+for arg in json.load(open("designs/mtc_top.json"))["bench"]["plusargs"]:
+    if arg.startswith("+test="):
+        print(arg[len("+test="):])
+')
+if [ ${#tests[@]} -eq 0 ]; then
+  echo "FAIL four-slice runs: no bench run in designs/mtc_top.json"
+  exit 1
+fi
 
 # FOUR_SLICE_LOGS judges the logs of an earlier run, or a hand-made bad one,
 # without building or running the bench
@@ -38,13 +51,13 @@ for name in design["files"] + design["bench"]["files"]:
     exit 1
   }
 
-  for test in workload collide; do
-    "$work/obj/Vmtc_tb" +test=$test +slices=4 +period_ns=0.6667 > "$work/$test.log" 2>&1 || true
-  done
+  # every run of the bench, a few side by side
+  printf '%s\n' "${tests[@]}" | xargs -P "$threads" -I{} sh -c \
+    'timeout 300 "$1/obj/Vmtc_tb" +test=$2 +slices=4 +period_ns=0.6667 > "$1/$2.log" 2>&1' sh "$work" {} || true
 fi
 
 status=0
-for test in workload collide; do
+for test in "${tests[@]}"; do
   log=$logs/$test.log
   if [ ! -f "$log" ]; then
     echo "FAIL four-slice run $test: no log $log"
@@ -59,11 +72,22 @@ for test in workload collide; do
 done
 
 rate=$(awk '$1 == "FIGURE" && $2 == "lookups_per_kcycle" {print $3}' "$logs/workload.log" 2>/dev/null || true)
+latency=$(awk '$1 == "FIGURE" && $2 == "hit_latency_cycles" {print $3}' "$logs/latency.log" 2>/dev/null || true)
 if ! [[ "$rate" =~ ^[0-9]+$ ]]; then
   echo "FAIL four-slice throughput: the workload printed no figure"
   exit 1
 fi
 echo "FIGURE lookups_per_kcycle $rate"
+if ! [[ "$latency" =~ ^[0-9]+$ ]]; then
+  echo "FAIL four-slice latency: the latency run printed no figure"
+  status=1
+else
+  echo "FIGURE hit_latency_cycles $latency"
+  if [ "$latency" -gt "$latency_limit" ]; then
+    echo "FAIL four-slice latency: $latency cycles, over $latency_limit"
+    status=1
+  fi
+fi
 if [ "$rate" -lt "$floor" ]; then
   echo "FAIL four-slice throughput: $rate lookups a kcycle, below $floor"
   exit 1
@@ -73,3 +97,5 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 echo "PASS four-slice throughput: $rate lookups a kcycle (at least $floor)"
+echo "PASS four-slice latency: $latency cycles (at most $latency_limit)"
+echo "PASS four-slice runs: ${#tests[@]} of ${#tests[@]}"

@@ -11,7 +11,7 @@ TOP_TARGETS = python3 scripts/check_targets.py $(foreach lef,$(ASAP7_LEFS),--lef
   --max-hold-share 7 --max-slvt 35 --max-ir-sum 3 --rails VDD VSS
 TOP_BAD_TARGETS := 'hold buffers top:.*under 7' 'hold buffers block:.*under 7' 'slvt share top:.*at most 35' \
   'slvt share block:.*at most 35' 'ir sum VDD:.*at most 3' 'ir sum VSS: no IR report of the top' \
-  'four-slice throughput:.*below'
+  'four-slice throughput:.*below' 'four-slice latency:.*over'
 
 .PHONY: top-scripts top-scripts-bad flat-table-bad
 
