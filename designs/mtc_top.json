@@ -80,7 +80,9 @@
    "+test=backpressure",
    "+test=collide",
    "+test=bvh",
-   "+test=registers"
+   "+test=registers",
+   "+test=share",
+   "+test=reset_access"
   ]
  },
  "spec": "doc/specification.rst",

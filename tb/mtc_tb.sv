@@ -368,6 +368,12 @@ module mtc_tb;
   int unsigned window_hits = 0;
   int hit_latency_max = -1;
 
+  // port waits with req_valid high and req_ready low, and lookups taken
+  bit wait_watch = 0;
+  int wait_run [PORTS];
+  int wait_longest [PORTS];
+  int unsigned wait_taken [PORTS];
+
   // core reset, driven by the monitor on request
   bit core_port = 1'b0;
   int core_low_left = 30;
@@ -512,6 +518,7 @@ module mtc_tb;
     end
     if (outputs_known) begin
       check_invalidate();
+      sample_waits();
       sample_requests();
       sample_returns();
       sample_misses();
@@ -616,6 +623,25 @@ module mtc_tb;
         if (core_lookups_after_reset >= 0) begin
           core_lookups_after_reset++;
         end
+      end
+    end
+  endfunction
+
+  function automatic void sample_waits();
+    if (!wait_watch) begin
+      return;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (req_valid[port] && req_ready[port] !== 1'b1) begin
+        wait_run[port]++;
+        if (wait_run[port] > wait_longest[port]) begin
+          wait_longest[port] = wait_run[port];
+        end
+      end else begin
+        wait_run[port] = 0;
+      end
+      if (req_valid[port] && req_ready[port] === 1'b1) begin
+        wait_taken[port]++;
       end
     end
   endfunction
@@ -2687,6 +2713,202 @@ module mtc_tb;
     check_counters("after an idle invalidate");
   endtask
 
+  // four ports on one warm slice, each offering a hit every cycle
+  localparam int SHARE_CYCLES = 4000;
+  localparam int SHARE_KEYS = 12;
+
+  // A port is due every fourth lookup at a slice that all four ports ask for, so its req_ready
+  // stays low about three cycles at a time. The limit allows four such turns.
+  localparam int SHARE_WAIT_LIMIT = 16;
+
+  task automatic test_share();
+    logic [KEY_W-1:0] warm [$];
+    int slice;
+    int start;
+    int unsigned total;
+
+    // resident keys, one a set
+    slots_on();
+    slice = random_below(slices);
+    start = random_below(SETS);
+    for (int index = 0; index < SHARE_KEYS; index++) begin
+      warm.push_back(fresh_key(slice, (start + index) % SETS));
+      lookup_one(index % PORTS, warm[index], EXPECT_MISS, "warm slice");
+      lookup_one((index + 1) % PORTS, warm[index], EXPECT_HIT, "warm slice");
+    end
+
+    // Every port offers from the same cycle on. The slot plan is off, because it takes a lookup
+    // to reach its slice three edges after its transfer, and here lookups wait in the port buffers.
+    slots_off();
+    foreach (wait_run[port]) begin
+      wait_run[port] = 0;
+      wait_longest[port] = 0;
+      wait_taken[port] = 0;
+    end
+    wait_watch = 1;
+    repeat (SHARE_CYCLES) begin
+      for (int port = 0; port < PORTS; port++) begin
+        while (port_queue[port].size() < 2) begin
+          send(port, warm[random_below(SHARE_KEYS)], EXPECT_HIT, 1'b0);
+        end
+      end
+      @(negedge clk_core);
+    end
+    wait_watch = 0;
+    wait_quiet("port sharing");
+
+    total = 0;
+    foreach (wait_taken[port]) begin
+      total += wait_taken[port];
+    end
+    $display("share: slice %0d, %0d lookups in %0d cycles, by port %0d %0d %0d %0d, longest waits %0d %0d %0d %0d cycles",
+             slice, total, SHARE_CYCLES, wait_taken[0], wait_taken[1], wait_taken[2], wait_taken[3],
+             wait_longest[0], wait_longest[1], wait_longest[2], wait_longest[3]);
+    for (int port = 0; port < PORTS; port++) begin
+      if (wait_longest[port] > SHARE_WAIT_LIMIT) begin
+        fail($sformatf("port %0d held a lookup for slice %0d with req_ready low for %0d cycles, more than %0d: a lookup offered on a port must be taken in bounded time",
+                       port, slice, wait_longest[port], SHARE_WAIT_LIMIT));
+      end
+      if (wait_taken[port] * 8 < total) begin
+        fail($sformatf("port %0d took %0d of the %0d lookups to busy slice %0d, less than an eighth: ports asking for one slice must share it",
+                       port, wait_taken[port], total, slice));
+      end
+    end
+    check_counters("port sharing");
+  endtask
+
+  // rst_core_n falls a given number of core cycles after csr_req rises
+  task automatic reset_after_request(input int offset, input int length);
+    while (csr_req !== 1'b1) begin
+      @(negedge clk_core);
+    end
+    core_wait(offset - 1);
+    core_low_left = length;
+    @(negedge clk_core);
+  endtask
+
+  task automatic test_reset_access();
+    logic [31:0] identity;
+    logic [7:0] addresses [2];
+    string names [2];
+    logic [31:0] expected [2];
+    logic [31:0] data;
+    logic [KEY_W-1:0] keys [$];
+    int unsigned fill_cycle [int];
+    int id;
+    int id_read;
+    int reads;
+    int later_lines;
+
+    // An INVALIDATE write with a read of ID queued behind it, met by a core reset, and one lookup
+    // of each of 16 new keys from the first cycle after the reset. A line filled after the
+    // write's acknowledge must stay valid, and the write must not hold req_ready low after it.
+    identity = {24'h4D5443, 8'(slices)};
+    later_lines = 0;
+    for (int trial = 0; trial < 7; trial++) begin
+      int offset;
+      int unsigned acknowledged;
+      int unsigned limit;
+      int calm;
+      bit held;
+      int later;
+      int lost;
+
+      offset = 40 + 3 * trial;
+      keys.delete();
+      fill_cycle.delete();
+      for (int index = 0; index < 16; index++) begin
+        keys.push_back(fresh_key(index % slices, (trial * 16 + index) / slices));
+      end
+      while (csr_req !== 1'b0) begin
+        @(negedge clk_core);
+      end
+      id = csr_post(1'b1, ADDR_CTRL, CTRL_INVALIDATE, 1'b1);
+      id_read = csr_post(1'b0, ADDR_ID, '0, 1'b1);
+      reset_after_request(offset, 7 + trial);
+      while (!core_reset_seen) begin
+        @(negedge clk_core);
+      end
+      foreach (keys[index]) begin
+        send(index % PORTS, keys[index], EXPECT_MISS, 1'b0);
+      end
+
+      acknowledged = 0;
+      held = 0;
+      calm = 0;
+      limit = cycle + 4000;
+      while (calm < 12 && cycle < limit) begin
+        @(negedge clk_core);
+        if (acknowledged == 0 && csr_completed > id) begin
+          acknowledged = cycle;
+        end
+        foreach (keys[index]) begin
+          if (!fill_cycle.exists(index) && filled_version.exists(keys[index])) begin
+            fill_cycle[index] = cycle;
+          end
+        end
+        if (acknowledged != 0 && core_settled() && req_ready !== '1 && !held) begin
+          fail($sformatf("req_ready %b, %0d cycles after the acknowledge of an INVALIDATE write met by a core reset %0d cycles after csr_req rose: a write's acknowledge must come after its effect",
+                         req_ready, cycle - acknowledged, offset));
+          held = 1;
+        end
+        calm = acknowledged != 0 && csr_completed > id_read && quiet() ? calm + 1 : 0;
+      end
+      if (calm < 12) begin
+        fail($sformatf("INVALIDATE write met by a core reset %0d cycles after csr_req rose: no acknowledge or no drain", offset));
+        finish_bench();
+      end
+      csr_collect(id_read, data);
+      if (data !== identity) begin
+        fail($sformatf("ID read behind an INVALIDATE write met by a core reset returned %h, expected %h", data, identity));
+      end
+
+      // lines filled after the acknowledge hit, the others may have been invalidated
+      later = 0;
+      lost = 0;
+      foreach (keys[index]) begin
+        int unsigned misses_before;
+        misses_before = seen_misses;
+        send(index % PORTS, keys[index], EXPECT_ANY, 1'b0);
+        wait_quiet("lines after an INVALIDATE write met by a core reset");
+        if (fill_cycle.exists(index) && fill_cycle[index] > acknowledged) begin
+          later++;
+          lost += seen_misses != misses_before;
+        end
+      end
+      if (lost > 0) begin
+        fail($sformatf("%0d of %0d lines filled after the acknowledge of an INVALIDATE write met by a core reset %0d cycles after csr_req rose were invalid later: a write's acknowledge must come after its effect",
+                       lost, later, offset));
+      end
+      later_lines += later;
+    end
+    check_counters("INVALIDATE across a core reset");
+
+    // reads, the reset falling at every third core cycle of their course
+    addresses = '{ADDR_ID, ADDR_STATUS};
+    names = '{"ID", "STATUS"};
+    expected = '{identity, 32'h0};
+    reads = 0;
+    for (int offset = 10; offset <= 100; offset += 3) begin
+      foreach (addresses[index]) begin
+        while (csr_req !== 1'b0) begin
+          @(negedge clk_core);
+        end
+        id = csr_post(1'b0, addresses[index], '0, 1'b0);
+        reset_after_request(offset, 9);
+        csr_collect(id, data);
+        reads++;
+        if (data !== expected[index]) begin
+          fail($sformatf("%s read with a core reset %0d cycles after csr_req rose returned %h, expected %h: csr_rdata must be valid with csr_ack",
+                         names[index], offset, data, expected[index]));
+        end
+        wait_core_reset_done();
+      end
+    end
+    check_counters("reads across a core reset");
+    $display("reset_access: %0d reads across a core reset, %0d lines filled after an INVALIDATE acknowledge", reads, later_lines);
+  endtask
+
   initial begin
     int unsigned limit;
     $timeformat(-9, 3, " ns", 0);
@@ -2724,6 +2946,8 @@ module mtc_tb;
       "reset_core": test_reset_core();
       "reset_csr": test_reset_csr();
       "registers": test_registers();
+      "share": test_share();
+      "reset_access": test_reset_access();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet("end");
