@@ -30,6 +30,7 @@ module mtc_request_crossbar
   logic [PORTS-1:0][NUM_SLICES-1:0][1:0] ahead;
   logic [NUM_SLICES-1:0][PORT_W-1:0]  first;
   logic [NUM_SLICES-1:0][PORT_W-1:0]  first_next;
+  logic [NUM_SLICES-1:0][PORTS-1:0][PORT_W-1:0] rank;
   logic [NUM_SLICES-1:0][PORTS-1:0][PORTS-1:0] precedes;
 
   always_comb begin
@@ -48,8 +49,16 @@ module mtc_request_crossbar
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int p = 0; p < PORTS; p++) begin
+        rank[s][p] = PORT_W'(unsigned'(p)) - first[s];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
         for (int q = 0; q < PORTS; q++) begin
-          precedes[s][p][q] = PORT_W'(q - int'(first[s])) < PORT_W'(p - int'(first[s]));
+          precedes[s][p][q] = rank[s][q] < rank[s][p];
         end
       end
     end
@@ -90,11 +99,13 @@ module mtc_request_crossbar
 
   // the port after the last one granted, in the order that starts at first[s]
   always_comb begin
+    logic [PORT_W-1:0] turn;
     for (int s = 0; s < NUM_SLICES; s++) begin
       first_next[s] = first[s];
       for (int i = 0; i < PORTS; i++) begin
-        if (lane_valid_next[s][PORT_W'(int'(first[s]) + i)]) begin
-          first_next[s] = PORT_W'(int'(first[s]) + i + 1);
+        turn = first[s] + PORT_W'(unsigned'(i));
+        if (lane_valid_next[s][turn]) begin
+          first_next[s] = turn + 1'b1;
         end
       end
     end
