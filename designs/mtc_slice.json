@@ -68,6 +68,8 @@
    "+test=merge",
    "+test=backpressure",
    "+test=collide",
+   "+test=replay_wake",
+   "+test=unasked_fill",
    "+test=bvh",
    "+test=registers",
    "+test=share",

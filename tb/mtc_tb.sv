@@ -2244,6 +2244,130 @@ module mtc_tb;
     check_counters("alias after reset");
   endtask
 
+  // A new key reaches compare one slot behind the fill that frees an entry of the full miss
+  // table. The fill's wake-up has then passed the replay queue already, so the key must take
+  // the freed entry at that compare. The key is sent a few edges after the fill, to meet that
+  // slot at either half of the spine.
+  localparam int WAKE_OFFSETS = 5;
+  localparam int WAKE_LIMIT = 40;
+
+  task automatic test_replay_wake();
+    logic [KEY_W-1:0] key;
+    int port;
+    int unsigned limit;
+
+    replay_rule = REPLAYS_FREE;
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int offset = 0; offset < WAKE_OFFSETS; offset++) begin
+        // full miss table, fills held
+        decoder_hold = 1;
+        for (int index = 0; index < MISS_ENTRIES; index++) begin
+          send(index % PORTS, fresh_key(slice, random_below(SETS)), EXPECT_MISS, 1'b0);
+        end
+        limit = cycle + 200;
+        while (decoder_queue.size() < MISS_ENTRIES && cycle < limit) begin
+          core_wait(1);
+        end
+        if (decoder_queue.size() < MISS_ENTRIES) begin
+          fail($sformatf("replay wake-up, slice %0d: %0d misses for %0d new keys", slice, decoder_queue.size(),
+                         MISS_ENTRIES));
+          finish_bench();
+        end
+
+        // one fill, then a new key
+        extra_fills.push_back(decoder_queue.pop_front());
+        core_wait(offset);
+        key = fresh_key(slice, random_below(SETS));
+        port = offset % PORTS;
+        send(port, key, EXPECT_MISS, 1'b0);
+        limit = cycle + 200;
+        while ((port_queue[port].size() > 0 || extra_fills.size() > 0 || fill_offering) && cycle < limit) begin
+          core_wait(1);
+        end
+        limit = request_taken[port] + WAKE_LIMIT;
+        while (!miss_cycle.exists(key) && cycle < limit) begin
+          core_wait(1);
+        end
+        if (!miss_cycle.exists(key)) begin
+          fail($sformatf("replay wake-up, slice %0d: a new key taken %0d edges after the fill that freed an entry of the full miss table sent no miss in %0d cycles, expected it to allocate the freed entry",
+                         slice, int'(request_taken[port]) - int'(fill_taken), WAKE_LIMIT));
+        end
+        decoder_hold = 0;
+        wait_quiet("replay wake-up");
+      end
+    end
+    check_counters("replay wake-up");
+  endtask
+
+  // A fill that no miss asked for meets the allocation of its key, in an entry that an earlier
+  // key has just left. The fill is sent a few edges before or after the lookup, to meet the
+  // compare behind the allocation at either half of the spine.
+  localparam int UNASKED_FIRST = -2;
+  localparam int UNASKED_LAST = 3;
+  localparam int UNASKED_LIMIT = 200;
+
+  task automatic test_unasked_fill();
+    logic [KEY_W-1:0] earlier;
+    logic [KEY_W-1:0] key;
+    logic [RAY_W+1:0] ray;
+    fill_t unasked;
+    int unsigned limit;
+    int offset_seen;
+
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int offset = UNASKED_FIRST; offset <= UNASKED_LAST; offset++) begin
+        // earlier key on ports 1 and 2
+        earlier = fresh_key(slice, random_below(SETS));
+        send(1, earlier, EXPECT_MISS, 1'b0);
+        send(2, earlier, EXPECT_MISS, 1'b0);
+        wait_quiet("unasked fill, earlier key");
+
+        // new key on port 2, with an unasked fill of it
+        key = fresh_key(slice, random_below(SETS));
+        unasked.key = key;
+        unasked.due = cycle;
+        unasked.version = 12'd1;
+        unasked.stale = 1'b0;
+        if (offset < 0) begin
+          extra_fills.push_back(unasked);
+          core_wait(-offset);
+        end
+        // The key's own miss may leave after the unasked fill has answered it, so the key is
+        // kept in flight for the monitor's miss check until then.
+        inflight_key[key] = 1;
+        watched_return.delete();
+        ray = {2'd2, push_request(2, key, EXPECT_MISS, 1'b0)};
+        watched_return[ray] = 0;
+        if (offset >= 0) begin
+          core_wait(offset);
+          extra_fills.push_back(unasked);
+        end
+        limit = cycle + UNASKED_LIMIT;
+        while ((port_queue[2].size() > 0 || extra_fills.size() > 0 || fill_offering) && cycle < limit) begin
+          core_wait(1);
+        end
+        offset_seen = int'(fill_taken) - int'(request_taken[2]);
+
+        // The monitor checks the return against the last fill of the key taken before it, which is
+        // the fill that answers it, because the unasked fill comes long before the key's own.
+        while ((watched_return[ray] == 0 || !miss_cycle.exists(key)) && cycle < limit) begin
+          core_wait(1);
+        end
+        if (watched_return[ray] == 0) begin
+          fail($sformatf("unasked fill, slice %0d: a lookup on port 2 with an unasked fill of its key %0d edges after it got no return in %0d cycles, expected exactly one",
+                         slice, offset_seen, UNASKED_LIMIT));
+          outstanding.delete(ray);
+        end
+        inflight_key.delete(key);
+        wait_quiet("unasked fill");
+
+        // Exactly one of the key's two fills finds no entry and is dropped, the unasked one if it
+        // reaches compare before the allocation and the key's own otherwise.
+        expect_dropped++;
+      end
+    end
+    check_counters("unasked fill");
+  endtask
 
   task automatic test_backpressure();
     int pairs [$];
@@ -2940,6 +3064,8 @@ module mtc_tb;
       "parity": test_parity();
       "merge": test_merge();
       "collide": test_collide();
+      "replay_wake": test_replay_wake();
+      "unasked_fill": test_unasked_fill();
       "bvh": test_bvh();
       "backpressure": test_backpressure();
       "invalidate": test_invalidate();
