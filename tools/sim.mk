@@ -92,6 +92,44 @@ bench-bad-double:
 	fi; \
 	echo "bench-bad-double: the collide run fails on one slice returning on two ports, as it must"
 
+# The runs added with the mends of the request crossbar, the register handshake and the miss
+# table, against the RTL before those mends (84a0ebd). Each run must fail, and on its own rule.
+BENCH_BEFORE_DIR ?= build/bench_before
+BENCH_BEFORE_FILES := rtl/mtc_request_crossbar.sv=tests/cases/request_crossbar_port_order.sv \
+  rtl/mtc_csr_regs.sv=tests/cases/csr_regs_core_reset.sv \
+  rtl/mtc_slice_miss_table.sv=tests/cases/miss_table_no_bypass.sv
+BENCH_BEFORE_RUNS := 'share:must be taken in bounded time' \
+  'reset_access:acknowledge must come after its effect' \
+  'replay_wake:expected it to allocate the freed entry' \
+  'unasked_fill:got no return in [0-9]* cycles, expected exactly one'
+
+.PHONY: bench-before
+bench-before:
+	cd $(SIM_ROOT) && rm -rf $(BENCH_BEFORE_DIR) && $(PYTHON) scripts/bench_lists.py $(BENCH_DESIGN) $(BENCH_BEFORE_DIR)
+	@cd $(SIM_ROOT) && for pair in $(BENCH_BEFORE_FILES); do \
+	  mended=$${pair%%=*}; before=$${pair#*=}; \
+	  grep -qx "$$mended" $(BENCH_BEFORE_DIR)/files.f \
+	    || { echo "FAIL bench-before: no $$mended to replace in the bench's files"; exit 1; }; \
+	  sed -i "s|^$$mended\$$|$$before|" $(BENCH_BEFORE_DIR)/files.f; \
+	done
+	cd $(SIM_ROOT) && $(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(TOOL_THREADS) \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module $$(cat $(BENCH_BEFORE_DIR)/top.txt) \
+	  -Mdir $(BENCH_BEFORE_DIR)/obj -o bench -f $(BENCH_BEFORE_DIR)/files.f \
+	  > $(BENCH_BEFORE_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_BEFORE_DIR)/build.log; exit 1; }
+	@cd $(SIM_ROOT) && status=0; for entry in $(BENCH_BEFORE_RUNS); do \
+	  run=$${entry%%:*}; message=$${entry#*:}; log=$(BENCH_BEFORE_DIR)/$$run.log; \
+	  args=$$(grep -m 1 "^+test=$$run " $(BENCH_BEFORE_DIR)/runs.txt) \
+	    || { echo "FAIL bench-before: no $$run run in $(BENCH_DESIGN)"; status=1; continue; }; \
+	  if timeout 300 $(BENCH_BEFORE_DIR)/obj/bench $$args < /dev/null > $$log 2>&1; then \
+	    echo "FAIL bench-before: $$run passed on the RTL before the mend"; status=1; \
+	  elif grep -m 1 "^ERROR.*$$message" $$log; then \
+	    echo "bench-before: $$run fails on the RTL before the mend, as it must"; \
+	  else \
+	    tail -n 3 $$log; echo "FAIL bench-before: $$run failed, but not on '$$message'"; status=1; \
+	  fi; \
+	done; exit $$status
+
 # every installed tool that the build calls
 .PHONY: tools-check
 tools-check:
