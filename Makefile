@@ -53,7 +53,7 @@ ci-function:
 	tail -25 $(BUILD)/ci_top_function.log; tail -25 $(BUILD)/ci_slice_function.log; \
 	test $$top = 0 && test $$slice = 0
 	scripts/four_slice.sh
-	$(MAKE) bench-bad bench-bad-double
+	$(MAKE) bench-bad bench-bad-double bench-before
 
 # both levels to GDS
 # Each level runs alone, on the thread count that its recorded runs used, so
