@@ -8,8 +8,9 @@ reading of the plan added S1 to S3. S4 and S6 record changes made after the
 first placement, and S5 a weakness that the bench found. T1 to T9 come from a
 review of the routed top of the 548 x 795 um outline (commit 9378364), and U1
 to U8 from a reading of the tall outline's floorplan and clock plan against
-the requirements and the specification alone, before it was laid out. A bench
-run is named by its plusarg (``test=NAME``).
+the requirements and the specification alone, before it was laid out. V1 to
+V6 are faults that directed inputs showed on the RTL and scripts of 84a0ebd,
+after release 1.0. A bench run is named by its plusarg (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +315,51 @@ run is named by its plusarg (``test=NAME``).
        centre were misstated.
      - Corrected in the specification.
      - none needed
+   * - V1
+     - serious
+     - Four ports offer lookups of one busy slice every cycle. The crossbar
+       gave each returned credit to the lowest-numbered port asking, so port 0
+       took 3,998 lookups in 4,000 cycles and ports 1 to 3 waited with
+       ``req_ready`` low for 3,993 cycles.
+     - Each slice serves the waiting ports in a rotating order that starts
+       after the port it served last. A head lookup waits behind at most three
+       lookups of other ports to its slice (interface, Lookups and returns).
+     - ``test=share``; ``make bench-before``
+   * - V2
+     - serious
+     - A core reset during a register access cleared the acknowledge and the
+       read data while the register port still held its request. The access
+       was then carried out again after the reset, an INVALIDATE after its
+       acknowledge, and a read of ``ID`` could return 0.
+     - The handshake's state (access carried out, acknowledge, read data) is
+       kept through a core reset and falls only with the synchronized request.
+     - ``test=reset_access``; ``make bench-before``
+   * - V3
+     - minor
+     - A lookup of a new key reached compare in the cycle after the fill that
+       freed an entry of a full miss table. It was replayed, missed the fill's
+       wake-up and slept until another fill of its slice arrived.
+     - An entry released by the previous compare counts as free.
+     - ``test=replay_wake``; ``make bench-before``
+   * - V4
+     - minor
+     - A fill that no miss asked for, meeting the allocation of its key in the
+       next compare, took the first ray of the entry's previous key and
+       returned to an old ray tag. The new lookup was never answered.
+     - An entry allocated by the previous compare gives its first ray from the
+       update in flight.
+     - ``test=unasked_fill``; ``make bench-before``
+   * - V5
+     - minor
+     - The top's flow gate judged the router markers of the route stage,
+       although the ECO stage routes again after its edits and repair rounds.
+     - The ECO counts the markers after its last round into its own report,
+       which the gate judges.
+     - ``make top-gate``
+   * - V6
+     - minor
+     - 48 VDD supply pads at the side edges overhung the die by 2 and 6 um in
+       the drop analysis, while the bottom edge followed another rule.
+     - One rule at every edge: a pad centred on an M9 and M8 crossing of its
+       rail and wholly inside the die.
+     - ``ir`` of the top's sign-off
