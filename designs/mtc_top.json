@@ -76,15 +76,11 @@
    "+test=invalidate",
    "+test=refill",
    "+test=parity",
-   "+test=merge",
-   "+test=backpressure",
-   "+test=collide",
-   "+test=replay_wake",
-   "+test=unasked_fill",
+   "+test=merge,replay_wake",
+   "+test=backpressure,share",
+   "+test=collide,unasked_fill",
    "+test=bvh",
-   "+test=registers",
-   "+test=share",
-   "+test=reset_access"
+   "+test=registers,reset_access"
   ]
  },
  "spec": "doc/specification.rst",

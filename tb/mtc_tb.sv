@@ -3035,6 +3035,8 @@ module mtc_tb;
 
   initial begin
     int unsigned limit;
+    string tests [$];
+    int start;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3057,25 +3059,36 @@ module mtc_tb;
     end
     csr_expect(ADDR_ID, {24'h4D5443, 8'(slices)}, "ID");
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "refill": test_refill();
-      "parity": test_parity();
-      "merge": test_merge();
-      "collide": test_collide();
-      "replay_wake": test_replay_wake();
-      "unasked_fill": test_unasked_fill();
-      "bvh": test_bvh();
-      "backpressure": test_backpressure();
-      "invalidate": test_invalidate();
-      "reset_core": test_reset_core();
-      "reset_csr": test_reset_csr();
-      "registers": test_registers();
-      "share": test_share();
-      "reset_access": test_reset_access();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may name several tests, which follow one another on the same block
+    start = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == ",") begin
+        tests.push_back(test_name.substr(start, position - 1));
+        start = position + 1;
+      end
+    end
+    foreach (tests[index]) begin
+      case (tests[index])
+        "workload": test_workload();
+        "latency": test_latency();
+        "refill": test_refill();
+        "parity": test_parity();
+        "merge": test_merge();
+        "collide": test_collide();
+        "replay_wake": test_replay_wake();
+        "unasked_fill": test_unasked_fill();
+        "bvh": test_bvh();
+        "backpressure": test_backpressure();
+        "invalidate": test_invalidate();
+        "reset_core": test_reset_core();
+        "reset_csr": test_reset_csr();
+        "registers": test_registers();
+        "share": test_share();
+        "reset_access": test_reset_access();
+        default: fail($sformatf("unknown test %s", tests[index]));
+      endcase
+      wait_quiet(tests[index]);
+    end
     wait_quiet("end");
     bvh_on = 0;
     core_wait(BVH_LATENCY + 4);
