@@ -77,7 +77,7 @@ bench-bad-double:
 	cd $(SIM_ROOT) && sed -i 's|^rtl/mtc_head\.sv$$|$(BENCH_DOUBLE_HEAD)|' $(BENCH_DOUBLE_DIR)/files.f
 	@cd $(SIM_ROOT) && grep -qx '$(BENCH_DOUBLE_HEAD)' $(BENCH_DOUBLE_DIR)/files.f \
 	  || { echo "FAIL bench-bad-double: no head to replace in the bench's files"; exit 1; }
-	@cd $(SIM_ROOT) && run=$$(grep -m 1 '^+test=collide ' $(BENCH_DOUBLE_DIR)/runs.txt) \
+	@cd $(SIM_ROOT) && run=$$(grep -m 1 '^+test=collide[ ,]' $(BENCH_DOUBLE_DIR)/runs.txt) \
 	  || { echo "FAIL bench-bad-double: no collide run in $(BENCH_DESIGN)"; exit 1; }; \
 	if $(SIM_TOOL) sim -f $(BENCH_DOUBLE_DIR)/files.f --top $$(cat $(BENCH_DOUBLE_DIR)/top.txt) \
 	    --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --seed 1 $$run +seed=$(BENCH_DOUBLE_SEED) \
@@ -92,8 +92,9 @@ bench-bad-double:
 	fi; \
 	echo "bench-bad-double: the collide run fails on one slice returning on two ports, as it must"
 
-# The runs added with the mends of the request crossbar, the register handshake and the miss
-# table, against the RTL before those mends (84a0ebd). Each run must fail, and on its own rule.
+# The tests added with the mends of the request crossbar, the register handshake and the miss
+# table, each alone against the RTL before those mends (84a0ebd). Each must fail, and on its
+# own rule; the bench lists them in runs with other tests.
 BENCH_BEFORE_DIR ?= build/bench_before
 BENCH_BEFORE_FILES := rtl/mtc_request_crossbar.sv=tests/cases/request_crossbar_port_order.sv \
   rtl/mtc_csr_regs.sv=tests/cases/csr_regs_core_reset.sv \
@@ -119,9 +120,10 @@ bench-before:
 	  || { tail -n 20 $(BENCH_BEFORE_DIR)/build.log; exit 1; }
 	@cd $(SIM_ROOT) && status=0; for entry in $(BENCH_BEFORE_RUNS); do \
 	  run=$${entry%%:*}; message=$${entry#*:}; log=$(BENCH_BEFORE_DIR)/$$run.log; \
-	  args=$$(grep -m 1 "^+test=$$run " $(BENCH_BEFORE_DIR)/runs.txt) \
-	    || { echo "FAIL bench-before: no $$run run in $(BENCH_DESIGN)"; status=1; continue; }; \
-	  if timeout 300 $(BENCH_BEFORE_DIR)/obj/bench $$args < /dev/null > $$log 2>&1; then \
+	  listed=$$(grep -m 1 -E "^\+test=([a-z_]+,)*$$run[ ,]" $(BENCH_BEFORE_DIR)/runs.txt) \
+	    || { echo "FAIL bench-before: no run of $$run in $(BENCH_DESIGN)"; status=1; continue; }; \
+	  period=$$(echo "$$listed" | grep -o '+period_ns=[^ ]*'); \
+	  if timeout 300 $(BENCH_BEFORE_DIR)/obj/bench +test=$$run $$period < /dev/null > $$log 2>&1; then \
 	    echo "FAIL bench-before: $$run passed on the RTL before the mend"; status=1; \
 	  elif grep -m 1 "^ERROR.*$$message" $$log; then \
 	    echo "bench-before: $$run fails on the RTL before the mend, as it must"; \
