@@ -1049,7 +1049,8 @@ module mtc_tb;
       fail("csr_ack high during the register port reset");
     end
     if (csr_ack === 1'b1 && !in_reset) begin
-      if (csr_previous_ack) begin
+      // Until the port reset takes effect the flops may hold any state, as after a random start.
+      if (csr_previous_ack && !(csr_cycle > csr_fall && csr_cycle <= csr_fall + 3)) begin
         fail("csr_ack high for two cycles");
       end else if (!csr_active) begin
         if (!(csr_cycle > csr_fall && csr_cycle <= csr_fall + 3)) begin
