@@ -1,19 +1,19 @@
 name,figure,value
 mtc_slice,bench_hit_latency_cycles,10
-mtc_slice,bench_hit_rate_pct,70
-mtc_slice,bench_lookups_per_kcycle,3610
-mtc_slice,cell_area_um2,9046.85
+mtc_slice,bench_hit_rate_pct,69
+mtc_slice,bench_lookups_per_kcycle,3620
+mtc_slice,cell_area_um2,9015.09
 mtc_slice,core_area_um2,28127.4
 mtc_slice,die_area_um2,28160
 mtc_slice,excepted_endpoints,0
 mtc_slice,exceptions,2
-mtc_slice,hold_slack_ns,-0.001423
+mtc_slice,hold_slack_ns,0.001743
 mtc_slice,period_ns,0.6667
-mtc_slice,power_mw,119.125
-mtc_slice,setup_slack_ns,0.000133
-mtc_slice,synth_cells,38921
+mtc_slice,power_mw,118.745
+mtc_slice,setup_slack_ns,-0.010729
+mtc_slice,synth_cells,38837
 mtc_slice,timed_endpoints,61400
-mtc_slice,wire_length_um,631244
+mtc_slice,wire_length_um,622075
 mtc_top,bench_hit_latency_cycles,10
 mtc_top,bench_hit_rate_pct,70
 mtc_top,bench_lookups_per_kcycle,3610
