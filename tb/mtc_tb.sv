@@ -2838,67 +2838,100 @@ module mtc_tb;
     check_counters("after an idle invalidate");
   endtask
 
-  // four ports on one warm slice, each offering a hit every cycle
-  localparam int SHARE_CYCLES = 4000;
-  localparam int SHARE_KEYS = 12;
+  // each warm slice, asked by the four ports and by each pair, with a hit offered every cycle
+  localparam int SHARE_KEYS = 4;
+  localparam int SHARE_FOUR_CYCLES = 300;
+  localparam int SHARE_PAIR_CYCLES = 150;
 
   // A port is due every fourth lookup at a slice that all four ports ask for, so its req_ready
   // stays low about three cycles at a time. The limit allows four such turns.
   localparam int SHARE_WAIT_LIMIT = 16;
 
-  task automatic test_share();
-    logic [KEY_W-1:0] warm [$];
-    int slice;
-    int start;
+  // The slice runs out of credits within a few cycles of a window and then gets one back a cycle.
+  // Two ports then take the turn in alternation, so each in turn must be refused the one credit
+  // that the other gets; with four ports asking, only the port right after the turn is ever one
+  // credit short. One credit granted to two ports overruns the slice's input queue, and returns go
+  // missing or come twice.
+  task automatic share_window(input int slice, input int group [$], input logic [KEY_W-1:0] keys [$],
+                              input int cycles, inout int longest);
     int unsigned total;
 
-    // resident keys, one a set
-    slots_on();
-    slice = random_below(slices);
-    start = random_below(SETS);
-    for (int index = 0; index < SHARE_KEYS; index++) begin
-      warm.push_back(fresh_key(slice, (start + index) % SETS));
-      lookup_one(index % PORTS, warm[index], EXPECT_MISS, "warm slice");
-      lookup_one((index + 1) % PORTS, warm[index], EXPECT_HIT, "warm slice");
-    end
-
-    // Every port offers from the same cycle on. The slot plan is off, because it takes a lookup
-    // to reach its slice three edges after its transfer, and here lookups wait in the port buffers.
-    slots_off();
     foreach (wait_run[port]) begin
       wait_run[port] = 0;
       wait_longest[port] = 0;
       wait_taken[port] = 0;
     end
     wait_watch = 1;
-    repeat (SHARE_CYCLES) begin
-      for (int port = 0; port < PORTS; port++) begin
-        while (port_queue[port].size() < 2) begin
-          send(port, warm[random_below(SHARE_KEYS)], EXPECT_HIT, 1'b0);
+    repeat (cycles) begin
+      foreach (group[index]) begin
+        while (port_queue[group[index]].size() < 2) begin
+          send(group[index], keys[random_below(keys.size())], EXPECT_HIT, 1'b0);
         end
       end
       @(negedge clk_core);
     end
     wait_watch = 0;
-    wait_quiet("port sharing");
+    wait_quiet($sformatf("port sharing, slice %0d, ports %s", slice, join_numbers(group)));
 
     total = 0;
     foreach (wait_taken[port]) begin
       total += wait_taken[port];
     end
-    $display("share: slice %0d, %0d lookups in %0d cycles, by port %0d %0d %0d %0d, longest waits %0d %0d %0d %0d cycles",
-             slice, total, SHARE_CYCLES, wait_taken[0], wait_taken[1], wait_taken[2], wait_taken[3],
-             wait_longest[0], wait_longest[1], wait_longest[2], wait_longest[3]);
-    for (int port = 0; port < PORTS; port++) begin
+    if (group.size() == PORTS) begin
+      $display("share: slice %0d, %0d lookups in %0d cycles, by port %0d %0d %0d %0d, longest waits %0d %0d %0d %0d cycles",
+               slice, total, cycles, wait_taken[0], wait_taken[1], wait_taken[2], wait_taken[3],
+               wait_longest[0], wait_longest[1], wait_longest[2], wait_longest[3]);
+    end
+    foreach (group[index]) begin
+      int port;
+      port = group[index];
+      longest = wait_longest[port] > longest ? wait_longest[port] : longest;
       if (wait_longest[port] > SHARE_WAIT_LIMIT) begin
-        fail($sformatf("port %0d held a lookup for slice %0d with req_ready low for %0d cycles, more than %0d: a lookup offered on a port must be taken in bounded time",
-                       port, slice, wait_longest[port], SHARE_WAIT_LIMIT));
+        fail($sformatf("port %0d held a lookup for slice %0d with req_ready low for %0d cycles, more than %0d, beside ports %s: a lookup offered on a port must be taken in bounded time",
+                       port, slice, wait_longest[port], SHARE_WAIT_LIMIT, join_numbers(group)));
       end
-      if (wait_taken[port] * 8 < total) begin
-        fail($sformatf("port %0d took %0d of the %0d lookups to busy slice %0d, less than an eighth: ports asking for one slice must share it",
-                       port, wait_taken[port], total, slice));
+      if (wait_taken[port] * 2 * group.size() < total) begin
+        fail($sformatf("port %0d took %0d of the %0d lookups that ports %s made to busy slice %0d, less than half an even share: ports asking for one slice must share it",
+                       port, wait_taken[port], total, join_numbers(group), slice));
       end
     end
+  endtask
+
+  task automatic test_share();
+    logic [KEY_W-1:0] warm [$];
+    int start;
+    int windows;
+    int longest;
+
+    // resident keys, one a set
+    slots_on();
+    start = random_below(SETS);
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int index = 0; index < SHARE_KEYS; index++) begin
+        warm.push_back(fresh_key(slice, (start + index) % SETS));
+        send((slice + index) % PORTS, warm[$], EXPECT_MISS, 1'b0);
+      end
+    end
+    wait_quiet("warm slices");
+
+    // The slot plan is off, because it takes a lookup to reach its slice three edges after its
+    // transfer, and here lookups wait in the port buffers.
+    slots_off();
+    windows = 0;
+    longest = 0;
+    for (int slice = 0; slice < slices; slice++) begin
+      logic [KEY_W-1:0] keys [$];
+      keys = warm[slice * SHARE_KEYS : slice * SHARE_KEYS + SHARE_KEYS - 1];
+      share_window(slice, '{0, 1, 2, 3}, keys, SHARE_FOUR_CYCLES, longest);
+      windows++;
+      for (int first = 0; first < PORTS; first++) begin
+        for (int second = first + 1; second < PORTS; second++) begin
+          share_window(slice, '{first, second}, keys, SHARE_PAIR_CYCLES, longest);
+          windows++;
+        end
+      end
+    end
+    $display("share: %0d windows on %0d slices, longest wait %0d cycles", windows, slices, longest);
     check_counters("port sharing");
   endtask
 
