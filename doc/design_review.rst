@@ -220,9 +220,12 @@ after release 1.0. A bench run is named by its plusarg (``test=NAME``).
        8 to 20 um from the nearest VDD M8 strap, so their current ran along
        M9 first; bumps moved onto M8 crossings of their rail took VDD to
        3.97%, and with an M8 strap of each rail every 20 um as well (2cac5fd)
-       the drop is 2.21% on VDD and 3.08% on VSS, worst near the bottom edge
+       the drop was 2.21% on VDD and 3.08% on VSS, worst near the bottom edge
        below the lowest bump rows (run record Top: supply bumps on M8
-       crossings and M8 every 20 um).
+       crossings and M8 every 20 um). With every pad inside the die (V6) the
+       drop is 2.45% on VDD and 2.44% on VSS, worst at the nodes of the right
+       column's slices (run record Mends of the request credits, register
+       handshake and miss table, and their layout).
      - ``ir`` of the top's sign-off
    * - T6
      - moderate, open

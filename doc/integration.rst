@@ -345,7 +345,7 @@ The limit is 3% per rail, shared out as 1.0% inside a slice and 2.0% at the
 top. A slice is analysed alone, fed only at the 816 points where the top's
 M7 straps cross its M6 straps, which its sign-off configuration takes from
 the final DEF of the 128 um slice. The figures below are of the layouts of
-2cac5fd.
+fed14cd.
 
 .. list-table::
    :header-rows: 1
@@ -358,20 +358,19 @@ the final DEF of the 128 um slice. The figures below are of the layouts of
    * - inside a slice
      - 1.0%
      - 0.92% on ``VDD``, 0.91% on ``VSS``
-     - slice sign-off, 2cac5fd
+     - slice sign-off, fed14cd
    * - top
      - 2.0%
-     - 2.21% on ``VDD`` and 3.08% on ``VSS``, near the bottom edge
-     - whole sign-off of the top, 2cac5fd, open
+     - 2.45% on ``VDD`` and 2.44% on ``VSS``, at the slices of the right column
+     - sign-off of the top, fed14cd, open
    * - slice and top added, at the slice instances
      - 3%
-     - 0.94% on ``VDD``, 0.93% on ``VSS``
-     - ``make top-scripts``, 2cac5fd
+     - 3.38% on ``VDD``, 3.35% on ``VSS``
+     - ``make top-scripts``, fed14cd, open
 
-The top's own drop on ``VSS`` is over the 3% of both levels at its worst
-point, a clock buffer of the foot 3.0 um above the bottom edge, which no
-slice's drop adds to. The parent's grid that feeds the bumps adds its own
-drop on top of these.
+The top's own cells read 15.8 mV on ``VDD`` in the spine 57.2 um above the
+bottom edge and 16.4 mV on ``VSS`` at the bottom edge. The parent's grid that
+feeds the bumps adds its own drop on top of these.
 
 Scan
 ----

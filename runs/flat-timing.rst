@@ -546,6 +546,59 @@ The per-instance table, as ``make flat-timing`` prints it (written by
   PASS clock skew block shift_SS: 84.5 ps (at most 120)
   PASS clock skew slice shift_SS: 42.9 ps in gen_slice[0].u_slice (at most 60)
 
+Layout of fed14cd
+-----------------
+
+``make flat-timing`` (three threads) on the layouts of fed14cd, the mends of
+the request credits, register handshake and miss table, built once on eight
+threads (run record ``runs/rtl-mends.rst``). Four sessions, 15 to 16 s and
+2.9 GB a session.
+
+Insertion is 609.8 ps at most (589.9 ps at 2cac5fd), within 650. Skew is
+114.8 ps across the block (84.5 ps at 2cac5fd), within 120, and 49.2 ps
+within a slice, within 60. The upper pairs (slices 0 to 3) are clocked about
+25 to 30 ps later than the lower ones. Hold is met everywhere, the least
++7.1 ps inside the spine at FF and +20.0 ps across a slice edge (into
+``gen_slice[6]`` at FF). Setup at SS misses inside the spine by 53.3 ps (the
+top's sign-off paths), into the spine from ``gen_slice[4]`` by 2.1 ps, and
+inside every slice by 15.7 ps (the slice view's own paths under the top's
+clock).
+
+::
+
+   session  setup WNS  setup TNS  hold WNS  unconstrained  time s  memory MB
+  --------  ---------  ---------  --------  -------------  ------  ---------
+   func_SS      -53.3    -2204.4      22.8             31      16       2926
+   func_FF       89.4        0.0       7.1             31      16       2926
+  shift_SS       61.0        0.0      22.8             31      15       2880
+  shift_FF      327.7        0.0       7.1             31      16       2886
+
+  func_SS: clock insertion (ps) and worst slack across and within each instance (ps)
+              instance  sinks    min   mean    max  setup in   out  within  hold in    out  within
+  --------------------  -----  -----  -----  -----  --------  ----  ------  -------  -----  ------
+  gen_slice[0].u_slice  14467  559.7  581.7  608.8      57.6  20.6   -15.7     92.6  100.8    30.8
+  gen_slice[1].u_slice  14467  560.7  582.7  609.8      58.3  21.2   -15.7    162.9   71.9    30.8
+  gen_slice[2].u_slice  14467  552.6  574.7  601.8      93.5  22.7   -15.7     85.3  113.9    30.8
+  gen_slice[3].u_slice  14467  553.4  575.5  602.5      80.6  45.6   -15.7    131.2   51.7    30.8
+  gen_slice[4].u_slice  14467  527.0  549.0  576.1      52.3  -2.1   -15.7    107.7   86.9    30.8
+  gen_slice[5].u_slice  14467  526.8  548.9  575.9      76.6  81.9   -15.7     96.5  101.2    30.8
+  gen_slice[6].u_slice  14467  527.7  549.8  576.8      57.9  31.8   -15.7    106.0  133.6    30.8
+  gen_slice[7].u_slice  14467  525.2  547.3  574.3      43.1  33.8   -15.7    105.3   65.1    30.8
+                 spine  15739  495.0  556.1  600.0      -2.1  43.1   -53.3     51.7   85.3    22.8
+
+  func_FF: clock insertion (ps) and worst slack across and within each instance (ps)
+              instance  sinks    min   mean    max  setup in    out  within  hold in   out  within
+  --------------------  -----  -----  -----  -----  --------  -----  ------  -------  ----  ------
+  gen_slice[0].u_slice  14467  398.3  412.7  429.6     291.9  229.6   113.4     31.9  45.9     8.4
+  gen_slice[1].u_slice  14467  399.1  413.6  430.4     300.3  262.2   113.4     65.3  52.6     8.4
+  gen_slice[2].u_slice  14467  390.6  405.0  421.9     333.5  241.7   113.4     21.1  63.6     8.4
+  gen_slice[3].u_slice  14467  391.3  405.8  422.6     310.2  255.0   113.4     28.5  46.4     8.4
+  gen_slice[4].u_slice  14467  370.1  384.5  401.4     305.8  199.2   113.4     32.9  48.6     8.4
+  gen_slice[5].u_slice  14467  370.0  384.5  401.4     336.4  288.9   113.4     32.2  56.9     8.4
+  gen_slice[6].u_slice  14467  372.0  386.4  403.3     287.9  256.8   113.4     20.0  78.8     8.4
+  gen_slice[7].u_slice  14467  368.9  383.3  400.2     282.8  258.4   113.4     28.7  38.7     8.4
+                 spine  15739  337.4  375.9  412.8     199.2  282.8    89.4     38.7  20.0     7.1
+
 Findings
 --------
 
