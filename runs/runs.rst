@@ -516,6 +516,28 @@ used. A dash means the run did not reach that figure.
      - -
      - 468,402
      - -
+   * - rtl-mends, slice
+     - fed14cd
+     - slice
+     - routed, whole sign-off
+     - -10.7
+     - -0.05
+     - +1.7
+     - 0
+     - 0
+     - 28,160
+     - 52,205
+   * - rtl-mends, top
+     - fed14cd
+     - top
+     - routed, sign-off but drc
+     - -50.0
+     - -0.90
+     - -5.0
+     - 0
+     - 0
+     - 468,402
+     - 135,637
 
 Area is the core outline. Cells count standard cells without taps, end caps
 and fill.
@@ -558,4 +580,8 @@ Records
 - ``top-grid-bumps.rst``: the supply bumps moved onto M8 crossings and M8
   straps every 20 um, and the top's whole sign-off of that layout.
 - ``top-miss-credit.rst``: the miss credit counter behind ``miss_ready``.
+- ``rtl-mends.rst``: the mends of the request credits, the register handshake
+  across a core reset and two miss-table bypasses, the flow gate's marker
+  report and the supply bumps' rule, and the layout and sign-off of both
+  levels built once from them.
 - ``signoff/``: excerpts of the whole sign-off runs of both levels.

@@ -16,18 +16,18 @@ mtc_slice,timed_endpoints,61400
 mtc_slice,wire_length_um,622075
 mtc_top,bench_hit_latency_cycles,10
 mtc_top,bench_hit_rate_pct,70
-mtc_top,bench_lookups_per_kcycle,3610
-mtc_top,cell_area_um2,21375.2
+mtc_top,bench_lookups_per_kcycle,3677
+mtc_top,cell_area_um2,19270.8
 mtc_top,core_area_um2,468010
 mtc_top,die_area_um2,468402
-mtc_top,excepted_endpoints,2568
+mtc_top,excepted_endpoints,2576
 mtc_top,exceptions,20
-mtc_top,hold_slack_ns,-0.00783
+mtc_top,hold_slack_ns,-0.004987
 mtc_top,max_delays_ns,0.6667
 mtc_top,multicycles,29
 mtc_top,period_ns,0.6667
-mtc_top,power_mw,228.234
-mtc_top,setup_slack_ns,-0.055171
-mtc_top,synth_cells,48634
-mtc_top,timed_endpoints,86184
-mtc_top,wire_length_um,7.16341e+06
+mtc_top,power_mw,1166
+mtc_top,setup_slack_ns,-0.050049
+mtc_top,synth_cells,49469
+mtc_top,timed_endpoints,86252
+mtc_top,wire_length_um,7.16705e+06
