@@ -124,7 +124,7 @@ Open, each with its figure in `signoff/pending`:
 - Top levels: open while the slice is not signed off.
 - Top DRC was not run: at about two minutes a window for each job (93 of
   its 941 windows took 48 minutes on four jobs at dc2c113), it needs about
-  eight hours on four jobs, more than a session here leaves beside the other
+  eight hours on four jobs, more time than was given to it beside the other
   checks. `signoff run --release` was not run at either level on these
   layouts; its bars fail on the open slack.
 - The scan shift power (`make shift-power`) was not rerun on these
@@ -228,7 +228,7 @@ of fed14cd, whose figures Status and Results give.
 | `mtc_slice` | SIGNOFF OPEN: 27 checks pass; hold -1.4 ps on 2 endpoints open | whole run at 2cac5fd, `runs/signoff/mtc_slice.txt` at the tag |
 | `mtc_slice`, release bars | SIGNOFF FAIL: 28 pass; slack fails, since the bars allow nothing open | `signoff run signoff/mtc_slice.toml --release` at 2cac5fd |
 | `mtc_top` | SIGNOFF FAIL: 24 checks pass; slack, clocks and ir open; levels fails, since it was judged while the slice's own run had emptied its folder, and run alone afterwards it reads the slice's release bars' run, which says FAIL (the slice's whole run says OPEN); drc not run | run of every check but drc at 2cac5fd, `runs/signoff/mtc_top.txt` at the tag |
-| `mtc_top`, release bars | not run: the release bars include DRC, which the top could not finish in a session (see Status) | - |
+| `mtc_top`, release bars | not run: the release bars include DRC, which was not run on the top (see Status) | - |
 
 Misses at the release: the slice's hold (-1.4 ps on 2 endpoints); the top's
 setup (-55.2 ps on 68 endpoints), hold (-7.8 ps on 59 input registers at
