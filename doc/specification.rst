@@ -651,7 +651,7 @@ spine, head and foot. In the slice, most hold and delay cells sit on scan
 inputs, where a chain link between neighbouring flops has almost no wire.
 ``NUM_SLICES`` is 8. Four slices would come nearer the first estimate, but
 the sustained throughput of at least 3,000 lookups per 1,000 cycles needs
-eight (four give 2,606).
+eight (four give 2,592).
 
 Verification
 ------------
